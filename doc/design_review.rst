@@ -1,0 +1,142 @@
+Tamarack-EQ design review
+=========================
+
+The plan was read against the requirements before design work started, in
+three passes (ordinary operation, limits and mode changes, budgets), each
+working concrete cases by hand from the requirements, the plan and the kit's
+LEF and Liberty files. No flow was run for it. A second reading of the plan
+added cases P1 to P5. The specification carries every fix below. The "cover"
+column names the testbench run (``+test=NAME``), model test or flow report that
+shows the case.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 1
+     - No frame reference: a user whose frame starts 10,496 chips after a cell
+       frame start gets its code at an arbitrary phase and the wrong slot's
+       pilot bits, so all estimates are noise.
+     - high
+     - ``CELL_SLOT`` loaded at the next strobe; ``OFFSET`` is the user's frame
+       start in chips; the code reloads at each user frame start and the pilot
+       pattern is indexed by the user's slot number.
+     - bench ``frames``; model tests of code and pilots
+   * - 2
+     - Pending set overwritten: at L = 5, D = 3,650 and Np = 3, slot k's taps
+       overwrite slot k-1's set in "the inactive bank" before its swap.
+     - high
+     - Each set goes to the bank of its own slot and is swapped at that slot's
+       start; see also P2.
+     - bench ``pending``
+   * - 3
+     - The throughput goal of 15.3 Mcps in all could fail at L = 3.
+     - high
+     - The goal is 3.84 Mcps per lane (``eq_mcps`` over ``eq_lanes``); L is
+       chosen on logic cells.
+     - bench ``workload``; synthesis cell report
+   * - 4
+     - A disable applied at once drops the 1.5 slots still buffered, and an
+       offset change moves ``eq_slot`` ahead of the chips.
+     - medium
+     - Changes are stamped with the chip and applied in each unit's own time;
+       settings are locked while a user is enabled or busy (P3, P4).
+     - bench ``registers``
+   * - 5
+     - A flat channel at 10 dB: noise in estimate units is 104,858 against
+       bins of 32, so the equalizer becomes a matched filter; a weak user's
+       bins are 1 to 4 LSB.
+     - medium
+     - Block exponent on the estimates, noise brought into bin units
+       (divided by 1,024 and by the exponent squared), no divider.
+     - model test against a floating-point solve; bench ``scaling``
+   * - 6
+     - A cfg reset clears the payload after the core sampled the request, so
+       the core writes 0 to address 0; a core reset lets ``cfg_ack`` rise with
+       cleared read data.
+     - medium
+     - Payload loads only while idle and has no reset; ``cfg_ack`` is gated by
+       a core-ready chain that the core reset clears.
+     - bench ``resets``
+   * - 7
+     - With one stage per multiplier the stage slacks spread over 3 ns.
+     - medium
+     - Two stages per multiplier, boundaries cut by delay.
+     - per-stage slack table at every layout run
+   * - 8
+     - A 1.398 core with 17.5 um margins gives a 1.388 die, outside 1.39 to
+       1.41.
+     - medium
+     - The die is set at 1.4:1 and the core derived inside it.
+     - floorplan check in CI; ``die_aspect`` goal
+   * - 9
+     - SRAM input hold of 0.9 to 1.0 ns at the slow corner is missed by about
+       0.8 ns on about 660 macro inputs.
+     - medium
+     - Hold repaired at both corners; room for delay cells in front of the
+       macro pins.
+     - hold reports after the clock tree; sign-off hold
+   * - 10
+     - A single path at delay 14 falls outside the 12-tap window, so the user's
+       output is zero.
+     - medium
+     - Window fixed to delays 0 to 11; ``LATE_POWER`` reports delays 12 to 15;
+       the host is asked to place the first path near delay 4 (P1).
+     - model single-path tests; bench ``late``
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - P1
+     - A window on r(n) to r(n+11) with the first path at delay 0 has no taps
+       on earlier chips, so a channel of 1 and 0.5 at delays 0 and 1 stays at
+       6 dB signal to interference.
+     - medium
+     - The host places the first path near delay 4, which leaves four
+       precursor taps and equalizes paths at delays 4 to 11.
+     - model test of window SIR against the 32-tap solution
+   * - P2
+     - Slots 14 and 0 are both even, so with the bank taken from the slot's
+       parity and Np = 3, slot 0's taps overwrite slot 14's before its swap.
+     - high
+     - A per-user bank bit inverted at every slot boundary, carried with the
+       tap set to its swap.
+     - model bank test; bench ``pending`` (crosses a frame end)
+   * - P3
+     - A user enabled just before slot 1 has no valid code state, and stepping
+       from the frame start costs up to 35,840 cycles.
+     - high
+     - Enable takes effect at the user's next frame start, so the code is
+       always loaded at slot 0.
+     - bench ``registers``
+   * - P4
+     - A user disabled and reprogrammed on the same index before the FIR has
+       finished with it gets the new user's slot boundaries.
+     - medium
+     - ``BUSY`` until the FIR has applied a change; settings writes rejected
+       while enabled or busy.
+     - bench ``registers``
+   * - P5
+     - Estimates and noise both carry the pilot length N = 256 Np, so weights
+       scale with 1/N and the output at Np = 3 is 8/3 of that at Np = 8.
+     - medium
+     - The weights are multiplied by Np in the bin unit, which cancels the
+       factor.
+     - model test of equal amplitude for Np = 3 to 8
