@@ -151,10 +151,9 @@ Scrambling code
   z(i + 16,777,232) as the parity of the x state masked with ``25'h0040090``
   xor the parity of the y state masked with ``25'h0020050`` (that is,
   x(i + 4), x(i + 7), x(i + 18), y(i + 4), y(i + 6) and y(i + 17)). It is
-  loaded from
-  the code number at slot 0, and for the other slots from the state that it
-  stored for the user after the previous slot, advanced to the next slot's
-  first chip.
+  loaded from the code number at slot 0, and for the other slots from the
+  state that it stored for the user after the previous slot, advanced to the
+  next slot's first chip.
 
 Pilot pattern
   The DPCCH pilot bits follow 3GPP TS 25.211, "Physical channels and mapping
@@ -347,10 +346,12 @@ Choice of GAIN and FIR_SHIFT
   gives 128. Over the typical range (total input 25 to 50 LSB rms per
   component, DPCCH 6 to 12 dB below the data channels, one to four paths,
   SNR 0 to 20 dB, Np 3 to 8, one to four users) the model's scaling test
-  finds no saturation, with weights below 1,000 of 2,047, taps below 260 of
-  511 and output peaks below 330 of 511. A DPCCH sent without data at 10 dB
-  SNR or more over a multipath channel saturates some weights, and one more
-  bit of GAIN would do so inside the typical range.
+  finds no saturation, with weights below 1,400 of 2,047, taps below 320 of
+  511 and output peaks below 300 of 511. The weights and taps scale
+  inversely with the input level, so the largest come at 25 LSB rms. A
+  DPCCH sent without data at high SNR over a multipath channel saturates
+  some weights, and one more bit of GAIN would do so inside the typical
+  range.
 
 Register port
 -------------
