@@ -1,0 +1,714 @@
+#!/usr/bin/env python3
+"""Generates tests/cases/, the vectors of the top-level testbench, from the bit-exact model.
+
+Run from the repository root: python3 tests/generate_cases.py [RUN ...]
+"""
+
+import math
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import block, signal                                    # noqa: E402
+from model.arith import FRAME_CHIPS, LAG, SLOT_CHIPS                 # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases")
+
+# SCRIPT OPERATIONS
+OP_INFO = 0x01
+OP_WRITE = 0x02
+OP_READ = 0x03
+OP_SOLVE = 0x04
+OP_LANES = 0x05
+OP_STREAM = 0x06
+OP_MEASURE_START = 0x07
+OP_MEASURE_STOP = 0x08
+OP_MIN_COUNT = 0x09
+OP_RESET = 0x0A
+OP_DRAIN = 0x0B
+OP_SWEEP = 0x0C
+OP_LATENCY = 0x0D
+OP_END = 0x0E
+
+FLAG_NO_DEADLINE = 1
+FLAG_IMMEDIATE = 2
+
+RESET_CORE = 1
+RESET_CFG = 2
+SWEEP_READ = 4
+
+# REGISTER MAP
+ADDRESS_ID = block.ADDRESS_ID
+ADDRESS_LANES = block.ADDRESS_LANES
+ADDRESS_LAG = block.ADDRESS_LAG
+ADDRESS_CELL_SLOT = block.ADDRESS_CELL_SLOT
+ADDRESS_STATUS = block.ADDRESS_STATUS
+CODE = block.CODE
+OFFSET = block.OFFSET
+PILOTS = block.PILOTS
+CONTROL = block.CONTROL
+FLAGS = block.FLAGS
+SOLVE_CYCLES = block.SOLVE_CYCLES
+LATE_POWER = block.LATE_POWER
+WINDOW_POWER = block.WINDOW_POWER
+
+LANES = 4
+PERIOD_NS = 8.138
+CHIP_CYCLES = 32
+CHIP_NS = CHIP_CYCLES * PERIOD_NS
+MIN_RESET_NS = 81.4                     # 4 clk_cfg and 10 clk_core cycles
+ALL_BITS = 0xFFFFFFFF
+STREAM_ALL = 0xFFFFFF
+PRE = -1
+
+# Register reads that follow an estimate are placed where no estimate of
+# that user is between its request and its bounded tap write, with margin
+# for a block that is faster or slightly slower than the model's bound.
+ESTIMATE_MARGIN_CHIPS = 24
+
+# FIR-side status bits (BUSY, FIR_ACTIVE, MISSED) change when the FIR
+# reaches a slot, which may trail the chip count by a few chips.
+FIR_SETTLE_CHIPS = 8
+
+# An access takes most of a chip period, so the last chips of a segment stay
+# free and a following reset starts on time.
+LAST_FREE_CHIPS = 3
+
+# Simulated time per access with the chip stream paused, and per sweep case
+PAUSED_ACCESS_NS = 300.0
+SWEEP_CASE_NS = 5000.0
+
+
+def user_address(user, register):
+    return block.user_address(user, register)
+
+
+def setup_writes(user, code, offset, pilots, enable_after=None):
+    """Settings before the first chip, and the enable after chip enable_after if given."""
+    writes = [(PRE, user_address(user, CODE), code),
+              (PRE, user_address(user, OFFSET), offset),
+              (PRE, user_address(user, PILOTS), pilots)]
+    if enable_after is not None:
+        writes.append((enable_after, user_address(user, CONTROL), 1))
+    return writes
+
+
+def line(operation, chip=PRE, address=0, data=0, aux=0, flags=0):
+    return (operation, flags, chip, address, data & ALL_BITS, aux & ALL_BITS)
+
+
+def reset_value(address):
+    image = block.Registers([block.UserRegisters() for _ in range(LANES)])
+    return block.read_register(image, address, LANES, block.DEFAULT_SOLVER_LATENCY, LAG, 0)
+
+
+def stable_mask(result, address, chip, settle, count):
+    """Bits of a register that keep the value they have after chip for settle chips either side."""
+    value = result.read(address, chip)
+    changed = 0
+    for other in range(max(PRE, chip - settle), min(count - 1, chip + settle) + 1):
+        changed |= result.read(address, other) ^ value
+    return ALL_BITS & ~changed
+
+
+class Case:
+    """One bench run: its chips, expected outputs and script."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.words = []
+        self.marks = []
+        self.chip_count = 0
+        self.lines = []
+        self.outputs = []
+        self.segment = -1
+        self.start = 0
+        self.result = None
+        self.segment_count = 0
+        self.accesses = {}
+        self.others = []
+        self.paused_accesses = 0
+        self.sweep_cases = 0
+        self.reset_ns = 0.0
+        self.notes = []
+
+    # SEGMENTS
+    def begin(self, words, marks, writes, immediate=False, checks_before=()):
+        """Starts a model segment from a core reset.
+
+        writes are (after_chip, address, data) with chips counted from the
+        segment's first chip.  checks_before are register addresses read
+        before the first write (reset values).
+        """
+        self.segment += 1
+        self.start = self.chip_count
+        words = np.asarray(words, dtype=np.uint32)
+        marks = np.asarray(marks, dtype=bool)
+        self.segment_count = len(words)
+        self.result = block.run(words, marks, writes, lanes=LANES)
+        if self.result.anomalies:
+            raise RuntimeError(f"{self.name}: model anomalies {self.result.anomalies}")
+        self.words.append(words)
+        self.marks.append(marks)
+        self.chip_count += len(words)
+        for user in range(LANES):
+            for row in self.result.outputs[user]:
+                self.outputs.append((self.segment, user, int(row["slot"]), int(row["i"]), int(row["q"])))
+
+        # Accesses before the first chip run with the stream held
+        pre_chip = PRE if self.start == 0 else self.start - 1
+        if self.start == 0:
+            self.lines += [line(OP_LANES, PRE, data=LANES), line(OP_LATENCY, PRE)]
+            self.paused_accesses += 2
+        flags = FLAG_IMMEDIATE if immediate else 0
+        for address in checks_before:
+            self.lines.append(line(OP_READ, pre_chip, address, reset_value(address), ALL_BITS,
+                                   flags | FLAG_NO_DEADLINE))
+            flags = 0
+            self.paused_accesses += 1
+        for after_chip, address, data in writes:
+            if after_chip < 0:
+                self.lines.append(line(OP_WRITE, pre_chip, address, data, 0, flags | FLAG_NO_DEADLINE))
+                flags = 0
+                self.paused_accesses += 1
+        self.lines.append(line(OP_STREAM, data=STREAM_ALL))
+        for after_chip, address, data in writes:
+            if after_chip >= 0:
+                self.place_write(after_chip, address, data)
+        return self.result
+
+    def place_write(self, after_chip, address, data):
+        chip = self.start + after_chip
+        if chip in self.accesses:
+            raise RuntimeError(f"{self.name}: two accesses after chip {chip}")
+        self.accesses[chip] = line(OP_WRITE, chip, address, data)
+
+    def free_chip(self, chip):
+        while self.start + chip in self.accesses:
+            chip += 1
+        return chip
+
+    def estimate_safe(self, user, chip):
+        for record in self.result.slots[user]:
+            done = record.write_cycle // CHIP_CYCLES + ESTIMATE_MARGIN_CHIPS
+            if record.request_chip - 2 <= chip <= done:
+                return False
+        return True
+
+    def read(self, chip, address):
+        """Register read after chip (segment count); returns the chip used.
+
+        Estimate-driven registers move to the next safe chip. FIR-side bits
+        that change nearby are masked.
+        """
+        user, register = divmod(address - block.USER_BASE, block.USER_STRIDE)
+        follows_estimate = address >= block.USER_BASE and register in (SOLVE_CYCLES, LATE_POWER,
+                                                                       WINDOW_POWER)
+        while True:
+            chip = self.free_chip(chip)
+            if not follows_estimate or self.estimate_safe(user, chip):
+                break
+            chip += 1
+        if chip >= self.segment_count - LAST_FREE_CHIPS:
+            return None
+        expected = self.result.read(address, chip)
+        if follows_estimate and register == SOLVE_CYCLES and expected:
+            # The model's Ls is a parameter; the bench compares the measured figure itself
+            self.accesses[self.start + chip] = line(OP_SOLVE, self.start + chip, address)
+            return chip
+        mask = ALL_BITS
+        if address >= block.USER_BASE and register in (CONTROL, FLAGS):
+            mask = stable_mask(self.result, address, chip, FIR_SETTLE_CHIPS, self.segment_count)
+        self.accesses[self.start + chip] = line(OP_READ, self.start + chip, address, expected, mask)
+        return chip
+
+    def solve(self, chip, user):
+        """SOLVE_CYCLES read, compared by the bench across users and slots."""
+        while True:
+            chip = self.free_chip(chip)
+            if self.estimate_safe(user, chip):
+                break
+            chip += 1
+        if chip >= self.segment_count - LAST_FREE_CHIPS:
+            return None
+        self.accesses[self.start + chip] = line(OP_SOLVE, self.start + chip,
+                                                user_address(user, SOLVE_CYCLES))
+        return chip
+
+    def after_estimates(self):
+        """Reads the estimate registers once after every slot's tap write, and FLAGS after every swap."""
+        for user in range(LANES):
+            for record in self.result.slots[user]:
+                chip = record.write_cycle // CHIP_CYCLES + ESTIMATE_MARGIN_CHIPS + 1
+                chip = self.solve(chip, user)
+                if chip is None:
+                    continue
+                for register in (LATE_POWER, WINDOW_POWER):
+                    if self.read(chip + 1, user_address(user, register)) is None:
+                        break
+                if record.swap_chip is not None:
+                    self.read(record.swap_chip + FIR_SETTLE_CHIPS + 1, user_address(user, FLAGS))
+
+    def other(self, chip, operation, address=0, data=0):
+        self.others.append((self.start + chip, len(self.others), line(operation, self.start + chip, address,
+                                                                        data)))
+
+    def cfg_reset(self, chip, length_ns, then_read=None):
+        """cfg reset alone after chip, optionally followed by a read in the first cycle after it."""
+        chip = self.free_chip(chip)
+        span = int(math.ceil((length_ns + 60.0) / CHIP_NS)) + 1
+        for extra in range(span + 1):
+            if self.start + chip + extra in self.accesses:
+                raise RuntimeError(f"{self.name}: cfg reset over an access at chip {chip + extra}")
+        self.accesses[self.start + chip] = line(OP_RESET, self.start + chip, RESET_CFG, int(length_ns * 1000))
+        for extra in range(1, span):
+            self.accesses[self.start + chip + extra] = None
+        if then_read is not None:
+            expected = self.result.read(then_read, chip + span - 1)
+            self.accesses[self.start + chip + span] = line(OP_READ, self.start + chip + span, then_read,
+                                                           expected, ALL_BITS,
+                                                           FLAG_IMMEDIATE | FLAG_NO_DEADLINE)
+        self.reset_ns += length_ns
+        return chip + span + 1
+
+    def flush(self):
+        timed = [(chip, 1, 0, entry) for chip, entry in self.accesses.items() if entry is not None]
+        timed += [(chip, 0, order, entry) for chip, order, entry in self.others]
+        timed.sort(key=lambda item: item[:3])
+        self.lines.extend(entry for *_, entry in timed)
+        self.accesses = {}
+        self.others = []
+
+    def core_reset(self, which, length_ns, slack_chips=FIR_SETTLE_CHIPS):
+        """Core reset (alone or with the cfg side) after the last chip of the open segment.
+
+        Chips that the stream delivers while the reset is held are noise and
+        must be dropped by the block; the next segment starts after them.
+        """
+        last = self.segment_count - 1
+        for user in range(LANES):
+            delivered = int(np.sum(self.result.outputs[user]["chip"] <= last - LAG - slack_chips))
+            self.other(last, OP_MIN_COUNT, user, delivered)
+        self.flush()
+
+        # Chips at 32 n cycles after the last one, the reset 5 cycles and 1 ns after it
+        assert_ns = 5 * PERIOD_NS + 1.0
+        release_ns = assert_ns + length_ns
+        gap = 0
+        while (gap + 1) * CHIP_NS < release_ns - 2 * PERIOD_NS:
+            gap += 1
+        if gap and gap * CHIP_NS < assert_ns + 2 * PERIOD_NS:
+            raise RuntimeError(f"{self.name}: reset edge too close to a chip")
+        next_start = self.chip_count + gap
+        self.lines.append(line(OP_RESET, self.chip_count - 1, which, int(length_ns * 1000), next_start))
+        if gap:
+            self.words.append(self.rng.integers(0, 1 << 32, size=gap, dtype=np.uint64).astype(np.uint32))
+            self.marks.append(self.rng.integers(0, 2, size=gap).astype(bool))
+            self.chip_count += gap
+        self.reset_ns += length_ns
+
+    # RUN END
+    def finish(self, drain_chips=64, sweeps=()):
+        self.flush()
+        self.lines.append(line(OP_DRAIN, data=drain_chips))
+        if sweeps:
+            self.lines.append(line(OP_RESET, PRE, RESET_CORE | RESET_CFG, int(MIN_RESET_NS * 1000),
+                                   self.chip_count))
+            for which, first_ps, step_ps, count in sweeps:
+                self.lines.append(line(OP_SWEEP, PRE, which, first_ps, (count << 16) | step_ps))
+                self.sweep_cases += count
+        self.lines.append(line(OP_END))
+
+        simulated_ns = ((self.chip_count + drain_chips + 16) * CHIP_NS + self.paused_accesses * PAUSED_ACCESS_NS
+                        + self.sweep_cases * SWEEP_CASE_NS + self.reset_ns)
+        watchdog_us = int(simulated_ns * 1.5 / 1000) + 50
+        self.lines.insert(0, line(OP_INFO, data=watchdog_us))
+        self.simulated_us = simulated_ns / 1000
+
+    def write_files(self, directory=CASES):
+        os.makedirs(directory, exist_ok=True)
+        with open(os.path.join(directory, self.name + "_script.hex"), "w") as handle:
+            for operation, flags, chip, address, data, aux in self.lines:
+                handle.write("%02x%02x%06x%02x%08x%08x\n" % (operation, flags, chip & 0xFFFFFF, address,
+                                                             data, aux))
+        with open(os.path.join(directory, self.name + "_expect.hex"), "w") as handle:
+            for segment, user, flag, value_i, value_q in self.outputs:
+                word = (1 << 27) | ((segment & 7) << 24) | (flag << 23) | (user << 20)
+                word |= ((value_i & 0x3FF) << 10) | (value_q & 0x3FF)
+                handle.write("%07x\n" % word)
+        words = np.concatenate(self.words)
+        marks = np.concatenate(self.marks)
+        with open(os.path.join(directory, self.name + "_chips.hex"), "w") as handle:
+            for word, mark in zip(words, marks):
+                handle.write("%09x\n" % ((1 << 33) | (int(mark) << 32) | int(word)))
+
+
+# SIGNALS
+def two_paths(rng, first_delay):
+    """First path at first_delay, a weaker one two to five chips later, both antennas."""
+    def gain():
+        return complex(rng.normal(), rng.normal()) / math.sqrt(2)
+    second = first_delay + int(rng.integers(2, 6))
+    return [(first_delay, gain(), gain()), (second, 0.5 * gain(), 0.5 * gain())]
+
+
+def make_signal(users, count, seed, cell_start=0, snr_db=15.0, rms=35.0):
+    produced = signal.generate(users, count, snr_db=snr_db, rms=rms, cell_start=cell_start, seed=seed)
+    return produced.words, produced.marks
+
+
+def user_signals(rng, settings, power_db=None):
+    """settings: (code, offset, pilots) per user."""
+    users = []
+    for index, (code, offset, pilots) in enumerate(settings):
+        power = 0.0 if power_db is None else power_db[index]
+        users.append(signal.UserSignal(code=code, offset=offset, pilots=pilots,
+                                       paths=two_paths(rng, int(rng.integers(2, 5))), power_db=power))
+    return users
+
+
+# RUNS
+def workload():
+    """L users at full rate through a frame end, throughput measured."""
+    case = Case("workload", seed=11)
+    settings = [(0x0A5A51, 37, 3), (0x13C2E7, 2801, 4), (0x7F00D1, 1777, 8), (0x2468AC, 2300, 8)]
+    last_offset = max(offset for _, offset, _ in settings)
+    count = last_offset + FRAME_CHIPS + LAG + 400
+    users = user_signals(case.rng, settings)
+    words, marks = make_signal(users, count, seed=21)
+    writes = []
+    for user, (code, offset, pilots) in enumerate(settings):
+        writes += setup_writes(user, code, offset, pilots, enable_after=user)
+    result = case.begin(words, marks, writes)
+
+    for user in range(LANES):
+        records = result.slots[user]
+        numbers = [record.slot for record in records if record.swap_chip is not None]
+        if 14 not in numbers or numbers.index(14) + 1 >= len(numbers) or numbers[numbers.index(14) + 1] != 0:
+            raise RuntimeError(f"workload: user {user} does not swap slot 14 then slot 0: {numbers}")
+        if any(record.missed for record in records if record.swap_chip is not None):
+            raise RuntimeError(f"workload: user {user} missed a swap")
+    case.after_estimates()
+    measure_from = last_offset + LAG + 64
+    measure_to = count - 64
+    case.other(measure_from, OP_MEASURE_START)
+    case.other(measure_to, OP_MEASURE_STOP)
+    case.finish()
+    case.notes.append(f"measured window chips {measure_from} to {measure_to}")
+    return case
+
+
+def frame():
+    """User frame starts away from the cell frame, set by OFFSET and CELL_SLOT, pilot counts 3 and 8."""
+    case = Case("frame", seed=12)
+    cell_slot = 14
+    settings = [(0x000101, 36100, 8), (0xABCDEF, 38000, 3), (0x555555, 37000, 3), (0x0F0F0F, 35900, 8)]
+    count = 9500
+    users = user_signals(case.rng, settings)
+
+    # The first chip carries chip_slot and loads slot 14, so the users start
+    # within 2,200 chips and the cell frame wraps at chip 2,560 under them.
+    words, marks = make_signal(users, count, seed=31, cell_start=SLOT_CHIPS * cell_slot)
+    writes = [(PRE, ADDRESS_CELL_SLOT, cell_slot)]
+    for user, (code, offset, pilots) in enumerate(settings):
+        writes += setup_writes(user, code, offset, pilots, enable_after=user)
+    writes += [(1500, ADDRESS_CELL_SLOT, 3), (1510, ADDRESS_STATUS, 1)]
+    result = case.begin(words, marks, writes)
+
+    for chip in (4, 1502, 1505, 1512, SLOT_CHIPS + 40, 2 * SLOT_CHIPS + 40):
+        case.read(chip, ADDRESS_CELL_SLOT if chip != 1505 else ADDRESS_STATUS)
+    for user, (_, offset, _) in enumerate(settings):
+        first = result.slots[user][0].start
+        if (SLOT_CHIPS * cell_slot + first) % FRAME_CHIPS != offset:
+            raise RuntimeError(f"frame: user {user} starts at chip {first}, not at its OFFSET")
+        case.notes.append(f"user {user} slots (start chip, slot): "
+                          f"{[(record.start, record.slot) for record in result.slots[user]]}")
+    if result.cell_position[SLOT_CHIPS] != 0:
+        raise RuntimeError("frame: the cell frame does not wrap at chip 2,560")
+    case.after_estimates()
+    case.finish()
+    return case
+
+
+def registers():
+    """Enable, disable, OFFSET and PILOTS writes against slot boundaries, and the write rules."""
+    case = Case("registers", seed=13)
+    count = 13000
+    settings = [(0x111111, 10, 8), (0x222222, 1000, 3), (0x333333, 300, 4), (0x444444, 700, 3)]
+    users = user_signals(case.rng, settings)
+    words, marks = make_signal(users, count, seed=41)
+
+    writes = []
+    for user, (code, offset, pilots) in enumerate(settings):
+        writes.append((PRE, user_address(user, CODE), code))
+        writes.append((PRE, user_address(user, PILOTS), pilots))
+        if user != 1:
+            writes.append((PRE, user_address(user, OFFSET), offset))
+
+    # Global rules before the first chip. The CELL_SLOT load stays pending
+    # until chip 0, which carries chip_slot, and refuses the enable meanwhile.
+    writes += [(PRE, 0x08, 0x1234), (PRE, ADDRESS_STATUS, 0), (PRE, ADDRESS_STATUS, 1),
+               (PRE, ADDRESS_CELL_SLOT, 15), (PRE, user_address(LANES, CODE), 0x777777),
+               (PRE, ADDRESS_ID, 0), (PRE, user_address(0, OFFSET), FRAME_CHIPS),
+               (PRE, user_address(0, PILOTS), 2), (PRE, user_address(0, PILOTS), 9),
+               (PRE, ADDRESS_CELL_SLOT, 0), (PRE, user_address(3, CONTROL), 1)]
+
+    timed = [
+        (0, user_address(0, CONTROL), 1),
+        (1, user_address(2, CONTROL), 1),
+        (2, user_address(3, CONTROL), 1),
+        (20, ADDRESS_STATUS, 1),
+        (30, user_address(0, FLAGS), 2),
+        (31, user_address(3, FLAGS), 2),
+        (400, user_address(0, PILOTS), 4),            # enabled: rejected
+        (404, user_address(0, FLAGS), 2),
+        (500, user_address(2, CONTROL), 0),           # busy until the FIR starts: rejected
+        (504, user_address(2, FLAGS), 3),
+        (997, user_address(1, OFFSET), 1000),
+        (999, user_address(1, CONTROL), 1),           # one chip before the frame start
+        (1200, user_address(1, OFFSET), 5),           # enabled: rejected
+        (1300, user_address(3, CONTROL), 1),          # no change: nothing happens
+        (3740, user_address(0, CONTROL), 0),          # mid-slot disable
+        (4500, user_address(0, OFFSET), 77),          # busy: rejected
+        (4600, user_address(0, CONTROL), 1),          # busy: rejected
+        (5420, user_address(2, CONTROL), 0),          # disable on the boundary chip
+        (5819, user_address(3, CONTROL), 0),          # one chip before the boundary
+        (8850, user_address(0, CODE), 0x0ABCDE),
+        (8851, user_address(0, PILOTS), 3),
+        (8852, user_address(0, OFFSET), 8900),
+        (8853, user_address(0, FLAGS), 3),
+        (8899, user_address(0, CONTROL), 1),          # one chip before the new frame start
+        (9540, user_address(3, PILOTS), 8),
+        (9541, user_address(3, OFFSET), 9800),
+        (9800, user_address(3, CONTROL), 1),          # on the frame start chip: waits a frame
+        (11700, user_address(2, CODE), 0x0C0DE5),
+        (11710, ADDRESS_CELL_SLOT, 2),                # users enabled: rejected
+        (11720, ADDRESS_STATUS, 1),
+    ]
+    writes += timed
+    result = case.begin(words, marks, writes)
+
+    # Checks before the first chip follow the writes there
+    for address in (ADDRESS_ID, ADDRESS_LANES, ADDRESS_LAG, ADDRESS_STATUS, ADDRESS_CELL_SLOT, 0x06, 0x08,
+                    user_address(LANES, CODE), user_address(0, OFFSET), user_address(0, PILOTS),
+                    user_address(0, FLAGS), user_address(1, FLAGS), user_address(3, FLAGS),
+                    user_address(3, CONTROL), user_address(0, 0x0F)):
+        case.lines.insert(len(case.lines) - 1, line(OP_READ, PRE, address, result.read(address, PRE),
+                                                    ALL_BITS, FLAG_NO_DEADLINE))
+        case.paused_accesses += 1
+
+    # Reads a few chips after each write, and of CONTROL around the FIR changes
+    for after_chip, address, _ in timed:
+        user = (address - block.USER_BASE) // block.USER_STRIDE
+        case.read(after_chip + 2, address & ~0xF | FLAGS if address >= block.USER_BASE else ADDRESS_STATUS)
+        if address >= block.USER_BASE:
+            case.read(after_chip + 3, address)
+            case.read(after_chip + 4, user_address(user, CONTROL))
+    for chip in (5, 12, 3730, 4010, 4410, 4710, 5140, 5430, 5830, 8000, 8845, 8910, 9530, 9900, 11000,
+                 11690, 12610):
+        for user in range(LANES):
+            case.read(chip, user_address(user, CONTROL))
+    case.after_estimates()
+    case.finish()
+    for user in range(LANES):
+        case.notes.append(f"user {user} slot starts {[record.start for record in result.slots[user]]}, "
+                          f"outputs {len(result.outputs[user])}")
+    return case
+
+
+def scaling():
+    """Full-scale input, a user 30 dB below another, a zero channel and a slot of zero input."""
+    case = Case("scaling", seed=14)
+    offset = 500
+    count = 9600
+    settings = [(0x00AAAA, offset, 8), (0x00BBBB, offset, 8), (0x00CCCC, offset, 3), (0x00DDDD, offset, 4)]
+    users = user_signals(case.rng, settings, power_db=[0.0, -30.0, 0.0, 0.0])
+    users[2].paths = []
+    first = signal.generate(users, count, snr_db=25.0, rms=60.0, seed=51)
+    second = signal.generate(users, count, snr_db=25.0, rms=60.0, seed=52)
+    zero_from = offset + SLOT_CHIPS
+    zero_to = offset + 2 * SLOT_CHIPS
+    words = np.concatenate([first.words[:zero_from], np.zeros(zero_to - zero_from, dtype=np.uint32),
+                            second.words[zero_to:]])
+    writes = []
+    for user, (code, user_offset, pilots) in enumerate(settings):
+        writes += setup_writes(user, code, user_offset, pilots, enable_after=user)
+    result = case.begin(words, first.marks, writes)
+    case.after_estimates()
+    case.finish()
+    case.notes.append(f"clipped samples {first.clipped} and {second.clipped}")
+    for user in range(LANES):
+        case.notes.append(f"user {user} exponents {[record.exponent for record in result.slots[user]]}, "
+                          f"noise {[record.noise for record in result.slots[user]]}")
+    return case
+
+
+def late_paths():
+    """Single paths at every delay from 0 to 15, four users a slot, with the power registers."""
+    case = Case("late", seed=15)
+    offset = 200
+    count = 10500
+    pilots = [3, 4, 8, 3]
+    delays = [[0, 12, 5, 15], [11, 3, 14, 8], [1, 13, 6, 9], [2, 4, 7, 10]]
+    codes = [0x010203, 0x040506, 0x070809, 0x0A0B0C]
+    pieces = []
+    marks = None
+    for slot, slot_delays in enumerate(delays + [delays[-1]]):
+        users = []
+        for user in range(LANES):
+            gain = complex(case.rng.normal(), case.rng.normal()) / math.sqrt(2)
+            users.append(signal.UserSignal(code=codes[user], offset=offset, pilots=pilots[user],
+                                           paths=[(slot_delays[user], gain, 0.6 * gain * 1j)]))
+        produced = signal.generate(users, count, snr_db=20.0, seed=60 + slot)
+        pieces.append(produced.words)
+        marks = produced.marks
+    words = np.array(pieces[0])
+    for slot in range(1, len(pieces)):
+        start = offset + SLOT_CHIPS * slot
+        words[start:] = pieces[slot][start:]
+    writes = []
+    for user in range(LANES):
+        writes += setup_writes(user, codes[user], offset, pilots[user], enable_after=user)
+    result = case.begin(words, marks, writes)
+    case.after_estimates()
+    case.finish()
+    for user in range(LANES):
+        powers = [(record.slot, record.estimate.late_power, record.estimate.window_power)
+                  for record in result.slots[user]]
+        case.notes.append(f"user {user} (slot, late, window): {powers}")
+    return case
+
+
+def enable_at_reset():
+    """Users enabled before the first chip become active at their OFFSET, not at chip 0."""
+    case = Case("enable_at_reset", seed=17)
+    settings = [(0x123456, 0, 3), (0x654321, 150, 8), (0x0F1E2D, 777, 4), (0x3C4B5A, 2559, 3)]
+    count = 4000 + 2600
+    users = user_signals(case.rng, settings)
+    words, marks = make_signal(users, count, seed=81)
+    writes = []
+    for user, (code, offset, pilots) in enumerate(settings):
+        writes += setup_writes(user, code, offset, pilots)
+        writes.append((PRE, user_address(user, CONTROL), 1))
+    result = case.begin(words, marks, writes)
+    for user in range(LANES):
+        case.read(5, user_address(user, CONTROL))
+    case.after_estimates()
+    case.finish()
+    for user in range(LANES):
+        case.notes.append(f"user {user} first slot at chip {result.slots[user][0].start}")
+    return case
+
+
+def random_settings(rng, user):
+    return [(PRE, user_address(user, CODE), int(rng.integers(1, 1 << 24))),
+            (PRE, user_address(user, OFFSET), int(rng.integers(0, FRAME_CHIPS))),
+            (PRE, user_address(user, PILOTS), int(rng.integers(3, 9)))]
+
+
+def all_registers():
+    addresses = [ADDRESS_ID, ADDRESS_LANES, ADDRESS_LAG, ADDRESS_CELL_SLOT, ADDRESS_STATUS]
+    for user in range(LANES):
+        addresses += [user_address(user, register) for register in range(WINDOW_POWER + 1)]
+    return addresses
+
+
+def resets():
+    """Each reset in mid-traffic, minimum-length resets from random states, and the transfer sweep."""
+    case = Case("resets", seed=16)
+    rng = case.rng
+    register_list = all_registers()
+
+    # Traffic, a cfg reset of minimum length and a longer one, then a core reset
+    settings = [(0x1F1F1F, 10, 8), (0x2E2E2E, 400, 3), (0x3D3D3D, 800, 4), (0x4C4C4C, 1200, 3)]
+    users = user_signals(rng, settings)
+    words, marks = make_signal(users, 4100, seed=71)
+    writes = []
+    for user, (code, offset, pilots) in enumerate(settings):
+        writes += setup_writes(user, code, offset, pilots, enable_after=user)
+    case.begin(words, marks, writes)
+    case.after_estimates()
+    case.cfg_reset(3800, MIN_RESET_NS, then_read=user_address(1, OFFSET))
+    case.cfg_reset(3900, 1000.0, then_read=user_address(2, CODE))
+    case.core_reset(RESET_CORE, 900.0)
+
+    # Random start states, each ended by a minimum-length reset. In the first
+    # a CELL_SLOT load stays pending (no chip_slot) and refuses the enables.
+    words, _ = make_signal(users, 700, seed=72)
+    marks = np.zeros(len(words), dtype=bool)
+    writes = []
+    for user in range(LANES):
+        writes += random_settings(rng, user)
+    writes += [(PRE, ADDRESS_CELL_SLOT, int(rng.integers(0, 15))), (0, user_address(0, CONTROL), 1),
+               (1, user_address(2, CONTROL), 1), (9, 0x0C, 1), (11, user_address(1, PILOTS), 2)]
+    case.begin(words, marks, writes, immediate=True, checks_before=register_list)
+    next_chip = case.cfg_reset(600, MIN_RESET_NS, then_read=user_address(3, CODE))
+    for address in register_list:
+        next_chip = case.read(next_chip, address) + 1
+    case.core_reset(RESET_CORE, MIN_RESET_NS)
+
+    words, marks = make_signal(users, 500, seed=73)
+    writes = []
+    for user in range(LANES):
+        writes += random_settings(rng, user)
+    writes += [(0, user_address(1, CONTROL), 1), (1, user_address(3, CONTROL), 1),
+               (3, ADDRESS_CELL_SLOT, int(rng.integers(0, 15))), (7, user_address(3, OFFSET), FRAME_CHIPS + 5)]
+    case.begin(words, marks, writes, immediate=True, checks_before=register_list)
+    case.core_reset(RESET_CORE | RESET_CFG, MIN_RESET_NS)
+
+    # The block starts afresh
+    settings = [(0x5B5B5B, 20, 3), (0x6A6A6A, 300, 8), (0x797979, 600, 4), (0x888888, 900, 8)]
+    users = user_signals(rng, settings)
+    words, marks = make_signal(users, 4700, seed=74)
+    writes = []
+    for user, (code, offset, pilots) in enumerate(settings):
+        writes += setup_writes(user, code, offset, pilots, enable_after=user)
+    case.begin(words, marks, writes, immediate=True, checks_before=register_list)
+    case.after_estimates()
+
+    # Each transfer sweep asserts a minimum-length reset every 4 ns, from just
+    # before the request to past the fall of the acknowledge
+    sweeps = []
+    for which in (RESET_CORE, RESET_CFG, RESET_CORE | RESET_CFG):
+        sweeps.append((which, -11500, 4000, 69))
+        sweeps.append((which | SWEEP_READ, -11500, 4000, 69))
+    case.finish(sweeps=sweeps)
+    return case
+
+
+RUNS = {
+    "workload": workload,
+    "frame": frame,
+    "registers": registers,
+    "scaling": scaling,
+    "late": late_paths,
+    "resets": resets,
+    "enable_at_reset": enable_at_reset,
+}
+
+
+def main(arguments):
+    names = arguments or list(RUNS)
+    total_bytes = 0
+    for name in names:
+        case = RUNS[name]()
+        case.write_files()
+        size = sum(os.path.getsize(os.path.join(CASES, name + suffix))
+                   for suffix in ("_script.hex", "_expect.hex", "_chips.hex")
+                   if os.path.exists(os.path.join(CASES, name + suffix)))
+        total_bytes += size
+        print(f"{name}: {case.chip_count} chips, {len(case.outputs)} outputs, {len(case.lines)} script lines, "
+              f"{case.simulated_us:.0f} us simulated, {size / 1e6:.2f} MB")
+        for note in case.notes:
+            print(f"  {note}")
+    print(f"total {total_bytes / 1e6:.2f} MB")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
