@@ -1,0 +1,125 @@
+# TOOLS AND KIT
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+# DESIGN
+DESIGN_JSON ?= design.json
+TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+CORE_PERIOD_NS := 8.138
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/crossings.tcl
+
+# FLOW
+BUILD ?= build/$(TOP)
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+
+export FLOW_HOME PDK_ROOT TOP RTL_FILES CORE_PERIOD_NS
+export RESULT_DIR := $(BUILD)
+export REPORT_DIR := $(REPORTS)
+export SDC_FILE := $(FUNC_SDC)
+export TMPDIR := /tmp
+
+.PHONY: synth floorplan scan pdn place detail timing cells solver-slack check-floorplan check-flow ci-flow image clean-flow FORCE
+.DELETE_ON_ERROR:
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+pdn: $(BUILD)/4_pdn.odb
+place: $(BUILD)/5_global_place.odb
+detail: $(BUILD)/6_detail_place.odb
+timing: $(REPORTS)/6_detail_place_timing.txt
+cells: $(REPORTS)/module_cells.txt
+
+# A stage runs again only when the content of one of its inputs changes. Each
+# stage has a stamp with the checksums of its inputs, rewritten only when they
+# differ from the last run.
+define stamp
+	@mkdir -p $(@D) $(REPORTS) $(LOGS)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A failing step shows the end of its log.
+run = $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# SYNTHESIS
+$(BUILD)/synth.md5: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl FORCE
+	$(stamp)
+$(BUILD)/1_synth.v: $(BUILD)/synth.md5
+	$(call run,$(YOSYS) -m slang -c flow/synth.tcl,$(LOGS)/1_synth.log)
+
+$(BUILD)/cells.md5: $(DESIGN_JSON) $(RTL_FILES) flow/module_cells.tcl FORCE
+	$(stamp)
+$(REPORTS)/module_cells.txt: $(BUILD)/cells.md5
+	$(call run,$(YOSYS) -m slang -c flow/module_cells.tcl,$(LOGS)/module_cells.log)
+
+# FLOORPLAN, SCAN AND POWER GRID
+$(BUILD)/floorplan.md5: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.md5
+	$(call run,$(OPENROAD) -no_init -exit flow/floorplan.tcl,$(LOGS)/2_floorplan.log)
+
+$(BUILD)/scan.md5: $(BUILD)/2_floorplan.odb flow/scan_replace.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(BUILD)/3_scan.odb: $(BUILD)/scan.md5
+	$(call run,$(OPENROAD) -no_init -exit flow/scan_replace.tcl,$(LOGS)/3_scan.log)
+
+$(BUILD)/pdn.md5: $(BUILD)/3_scan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(BUILD)/4_pdn.odb: $(BUILD)/pdn.md5
+	$(call run,$(OPENROAD) -no_init -exit flow/pdn.tcl,$(LOGS)/4_pdn.log)
+
+# PLACEMENT
+$(BUILD)/place.md5: $(BUILD)/4_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(stamp)
+$(BUILD)/5_global_place.odb: $(BUILD)/place.md5
+	$(call run,$(OPENROAD) -no_init -exit flow/global_place.tcl,$(LOGS)/5_global_place.log)
+
+$(BUILD)/detail.md5: $(BUILD)/5_global_place.odb flow/detail_place.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(stamp)
+$(BUILD)/6_detail_place.odb: $(BUILD)/detail.md5
+	$(call run,$(OPENROAD) -no_init -exit flow/detail_place.tcl,$(LOGS)/6_detail_place.log)
+
+# REPORTS
+$(REPORTS)/%_timing.txt: $(BUILD)/%.odb flow/report_timing.tcl $(FLOW_COMMON) $(SDC_FILES)
+	STAGE=$* $(call run,$(OPENROAD) -no_init -exit flow/report_timing.tcl,$(LOGS)/$*_timing.log)
+	@head -5 $@
+
+solver-slack: $(BUILD)/6_detail_place.odb
+	STAGE=6_detail_place $(call run,$(OPENROAD) -no_init -exit flow/solver_slack.tcl,$(LOGS)/solver_slack.log)
+	@cat $(REPORTS)/6_detail_place_solver_slack.txt
+
+image: $(BUILD)/6_detail_place.odb
+	STAGE=6_detail_place QT_QPA_PLATFORM=offscreen $(call run,$(OPENROAD) -no_init -exit flow/save_image.tcl,$(LOGS)/image.log)
+
+# CHECKS
+# The floorplan check holds the placed design and the flow's settings to the
+# floorplan and scan targets. The flow check fails on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply pin.
+check-floorplan: $(BUILD)/5_global_place.odb
+	STAGE=5_global_place $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+	  grep -E '^(FAIL| +|PASS|NOTE|Error)' $(LOGS)/check_floorplan.log || true
+	@grep -q '^FLOORPLAN PASS' $(LOGS)/check_floorplan.log
+
+check-flow: $(BUILD)/5_global_place.odb
+	STAGE=5_global_place MODE=func SDC_FILE=$(FUNC_SDC) $(OPENROAD) -no_init -exit flow/check_flow.tcl \
+	  > $(LOGS)/check_flow_func.log 2>&1; grep -E '^( *FAIL| +|PASS|Error)' $(LOGS)/check_flow_func.log || true
+	STAGE=5_global_place MODE=shift SDC_FILE=$(SHIFT_SDC) $(OPENROAD) -no_init -exit flow/check_flow.tcl \
+	  > $(LOGS)/check_flow_shift.log 2>&1; grep -E '^( *FAIL| +|PASS|Error)' $(LOGS)/check_flow_shift.log || true
+	@grep -q '^FLOW PASS' $(LOGS)/check_flow_func.log && grep -q '^FLOW PASS' $(LOGS)/check_flow_shift.log
+
+ci-flow: cells check-flow check-floorplan
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,354 @@
+source [file dirname [info script]]/settings.tcl
+
+set stage $::env(STAGE)
+set failures 0
+
+proc verdict {passed what {details {}}} {
+  if {$passed} {
+    puts "PASS $what"
+  } else {
+    puts "FAIL $what"
+    foreach line [lrange $details 0 19] { puts "     $line" }
+    if {[llength $details] > 20} { puts "     and [expr {[llength $details] - 20}] more" }
+    incr ::failures
+  }
+}
+
+read_db $::env(RESULT_DIR)/$stage.odb
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} { return [expr {$value / $::dbu}] }
+
+# OUTLINE AND UTILIZATION
+# Utilization at start counts the cells of the scan netlist, before any
+# repair buffer, and the macros, over the core.
+set aspect [expr {double([$die dx]) / [$die dy]}]
+verdict [expr {abs($aspect - $die_aspect) <= 0.01}] [format "die aspect %.4f (target %.2f)" $aspect $die_aspect]
+
+set scan_db [odb::dbDatabase_create]
+odb::read_db $scan_db $::env(RESULT_DIR)/3_scan.odb
+set cell_area 0.0
+foreach inst [[[$scan_db getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
+verdict [expr {abs($utilization - $target_utilization) <= 1.0}] \
+  [format "utilization at start %.2f %% (target %.0f %%, within 1 point)" $utilization $target_utilization]
+
+# MACROS
+# Banks 0 and 1 sit on the south core edge mirrored (MX), so that their pin
+# edge faces north, banks 2 and 3 on the north edge as drawn (R0), facing
+# south, each pair flush with the core corners. The tap store stands against
+# the east edge between the strips, R0 or MX.
+# Run on a copy of the placed design with bank 2 turned to MY, this check
+# reported "u_chip_buffer.u_bank2.u_sram is MY at (-767.2, 1415.16), expected
+# R0 in its corner", the missing keep-outs on its east side and pin edge and
+# clk_core off the middle of the gap, and ended FLOORPLAN FAIL.
+set macro_problems {}
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set orientation [$inst getOrient]
+  dict set macros $name $inst
+  if {[regexp {^u_chip_buffer[./]u_bank([0-3])[./]u_sram$} $name -> index]} {
+    set south [expr {$index < 2}]
+    set west [expr {$index % 2 == 0}]
+    set expected [expr {$south ? "MX" : "R0"}]
+    set edge_y [expr {$south ? [$box yMin] == [$core yMin] : [$box yMax] == [$core yMax]}]
+    set edge_x [expr {$west ? [$box xMin] == [$core xMin] : [$box xMax] == [$core xMax]}]
+    if {$orientation ne $expected || !$edge_y || !$edge_x} {
+      lappend macro_problems "$name is $orientation at ([um [$box xMin]], [um [$box yMin]]), expected $expected in its corner"
+    }
+  } elseif {[regexp {^u_tap_store[./](u_sram[./])?u_sram$} $name]} {
+    if {$orientation ni {R0 MX} || [$box xMax] != [$core xMax]} {
+      lappend macro_problems "$name is $orientation at ([um [$box xMin]], [um [$box yMin]]), expected R0 or MX on the east edge"
+    }
+  } else {
+    lappend macro_problems "$name is not a macro of the floorplan"
+  }
+}
+verdict [expr {[dict size $macros] == 5 && [llength $macro_problems] == 0}] "macro orientation and place" $macro_problems
+
+# KEEP-OUTS
+# Every exposed side of a macro is covered by a hard blockage of the halo's
+# depth, and the pin edge by a strip held to the hold strip's density.
+set hard {}
+set partial {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    lappend partial [concat $entry [$blockage getMaxDensity]]
+  } else {
+    lappend hard $entry
+  }
+}
+proc covered {boxes x1 y1 x2 y2} {
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$bx1 <= $x1 && $by1 <= $y1 && $bx2 >= $x2 && $by2 >= $y2} { return 1 }
+  }
+  return 0
+}
+set halo [expr {round($macro_halo * $dbu)}]
+set pin_halo [expr {round($pin_edge_halo * $dbu)}]
+set strip [expr {round($hold_strip_depth * $dbu)}]
+set keepout_problems {}
+dict for {name inst} $macros {
+  set box [$inst getBBox]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [$box xMax]
+  set y2 [$box yMax]
+  set pins_north [expr {[$inst getOrient] eq "MX"}]
+  set sides {}
+  if {$x1 > [$core xMin]} { lappend sides west [list [expr {$x1 - $halo}] $y1 $x1 $y2] }
+  if {$x2 < [$core xMax]} { lappend sides east [list $x2 $y1 [expr {$x2 + $halo}] $y2] }
+  if {$pins_north} {
+    lappend sides "pin edge" [list $x1 $y2 $x2 [expr {$y2 + $pin_halo}]]
+    set hold_box [list $x1 [expr {$y2 + $pin_halo}] $x2 [expr {$y2 + $pin_halo + $strip}]]
+  } else {
+    lappend sides "pin edge" [list $x1 [expr {$y1 - $pin_halo}] $x2 $y1]
+    set hold_box [list $x1 [expr {$y1 - $pin_halo - $strip}] $x2 [expr {$y1 - $pin_halo}]]
+    if {$y2 < [$core yMax]} { lappend sides north [list $x1 $y2 $x2 [expr {$y2 + $halo}]] }
+  }
+  foreach {side area} $sides {
+    if {![covered $hard {*}$area]} { lappend keepout_problems "$name has no hard keep-out on its $side" }
+  }
+  set found 0
+  foreach box $partial {
+    if {[covered [list [lrange $box 0 3]] {*}$hold_box] && [lindex $box 4] <= $hold_strip_density} { set found 1 }
+  }
+  if {!$found} { lappend keepout_problems "$name has no hold strip in front of its pins" }
+}
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach area $hard {
+    lassign $area bx1 by1 bx2 by2
+    if {[$box xMin] < $bx2 && $bx1 < [$box xMax] && [$box yMin] < $by2 && $by1 < [$box yMax]} {
+      lappend intruders "[$inst getName] overlaps a keep-out"
+      break
+    }
+  }
+}
+verdict [expr {[llength $keepout_problems] == 0}] "keep-outs around every macro" $keepout_problems
+if {[string match "6_*" $stage]} {
+  verdict [expr {[llength $intruders] == 0}] "no legalized cell inside a keep-out" $intruders
+} else {
+  puts "NOTE cells inside keep-outs are judged after legalization ([llength $intruders] now)"
+}
+
+# PINS
+# Front end on the west, despreader on the east, all else in the north gap
+# between the north banks, with clk_core at its middle.
+proc port_side {bterm} {
+  global die
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x <= [$die xMin]} { return [list west $x $y] }
+  if {$x >= [$die xMax]} { return [list east $x $y] }
+  if {$y >= [$die yMax]} { return [list north $x $y] }
+  if {$y <= [$die yMin]} { return [list south $x $y] }
+  foreach bpin [$bterm getBPins] {
+    foreach b [$bpin getBoxes] {
+      if {[$b xMin] == [$die xMin]} { return [list west $x $y] }
+      if {[$b xMax] == [$die xMax]} { return [list east $x $y] }
+      if {[$b yMax] == [$die yMax]} { return [list north $x $y] }
+      if {[$b yMin] == [$die yMin]} { return [list south $x $y] }
+    }
+  }
+  return [list inside $x $y]
+}
+set north_banks {}
+dict for {name inst} $macros {
+  if {[regexp {u_bank[23]} $name]} { lappend north_banks $inst }
+}
+set gap_left [expr {min([[[lindex $north_banks 0] getBBox] xMax], [[[lindex $north_banks 1] getBBox] xMax])}]
+set gap_right [expr {max([[[lindex $north_banks 0] getBBox] xMin], [[[lindex $north_banks 1] getBBox] xMin])}]
+set pin_problems {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set expected ""
+  foreach {side patterns} [list west $west_pins east $east_pins north $north_pins] {
+    foreach pattern $patterns {
+      if {[string match [string map {[ \\[ ] \\]} $pattern] [string map {\\ {}} $name]]} { set expected $side }
+    }
+  }
+  if {$expected eq ""} {
+    lappend pin_problems "$name belongs to no side"
+    continue
+  }
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend pin_problems "$name is not placed"
+    continue
+  }
+  lassign [port_side $bterm] side x y
+  if {$side ne $expected} {
+    lappend pin_problems "$name is on the $side side, expected $expected"
+  } elseif {$side eq "north" && ($x < $gap_left || $x > $gap_right)} {
+    lappend pin_problems "$name lies outside the north gap"
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni [list $pin_layer_vertical $pin_layer_horizontal]} {
+        lappend pin_problems "$name is on $layer"
+      }
+    }
+  }
+  if {$name eq "clk_core" && abs($x - ($gap_left + $gap_right) / 2) > 5 * $dbu} {
+    lappend pin_problems "clk_core is [format %.1f [um [expr {$x - ($gap_left + $gap_right) / 2}]]] um off the middle of the north gap"
+  }
+}
+verdict [expr {[llength $pin_problems] == 0}] "pin sides and layers" $pin_problems
+
+# ROUTING LAYERS
+# Signals use Metal2 to TopMetal1, the supply pins are TopMetal1 straps and
+# nothing of the block is drawn on TopMetal2.
+set layer_problems {}
+if {$min_routing_layer ne "Metal2" || $max_routing_layer ne "TopMetal1"} {
+  lappend layer_problems "the flow routes signals on $min_routing_layer to $max_routing_layer"
+}
+foreach net [$block getNets] {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} continue
+      if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+        lappend layer_problems "[$net getName] has a supply wire on TopMetal2"
+      }
+    }
+  }
+}
+foreach net {VDD VSS} {
+  set supply [$block findNet $net]
+  set pins 0
+  foreach bterm [$supply getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $strap_layer_vertical} { incr pins } else {
+          lappend layer_problems "$net has a pin on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  if {$pins == 0} { lappend layer_problems "$net has no $strap_layer_vertical pin" }
+}
+verdict [expr {[llength $layer_problems] == 0}] "routing and supply layers" [lsort -unique $layer_problems]
+
+# SCAN CHAINS
+# Each chain is followed from scan_in[k] through the scan inputs to
+# scan_out[k]. Chains 0 to 6 hold only clk_core flip-flops and differ in
+# length by at most 1 %, the last holds only clk_cfg flip-flops, every scan
+# flip-flop is on exactly one chain, and no chain ends on a flip-flop whose
+# output feeds nothing but the next stage of a synchronizer.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      foreach pin {CLK A} {
+        set input [[$iterm getInst] findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          set next [$input getNet]
+          break
+        }
+      }
+    }
+    if {$next eq ""} { return "" }
+    set net $next
+  }
+  return ""
+}
+# Repair may buffer a chain net, so a chain is followed through buffers and
+# delay cells.
+proc scan_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+        lappend nets [[[$iterm getInst] findITerm X] getNet]
+      } else {
+        lappend loads [list [[$iterm getMTerm] getName] $iterm]
+      }
+    }
+    foreach bterm [$net getBTerms] { lappend loads [list port $bterm] }
+  }
+  return $loads
+}
+
+set scan_problems {}
+set on_chain {}
+set lengths {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    lappend scan_problems "chain $index has no scan_in or scan_out port"
+    continue
+  }
+  set expected [expr {$index < $scan_core_chains ? "clk_core" : "clk_cfg"}]
+  set net [$scan_in getNet]
+  set length 0
+  set last ""
+  while {1} {
+    set next ""
+    set loads [scan_loads $net]
+    foreach load $loads {
+      lassign $load pin object
+      if {$pin eq "SCD"} { set next [$object getInst] }
+    }
+    if {$next eq "" || [dict exists $on_chain $next]} break
+    dict set on_chain $next $index
+    incr length
+    set domain [clock_port [[$next findITerm CLK] getNet]]
+    if {$domain ne $expected} { lappend scan_problems "chain $index holds [$next getName] of $domain" }
+    set last $next
+    set net [[$next findITerm Q] getNet]
+  }
+  if {[list port $scan_out] ni $loads} { lappend scan_problems "chain $index does not reach scan_out\[$index\]" }
+  if {$last ne ""} {
+    set sinks {}
+    foreach load [scan_loads [[$last findITerm Q] getNet]] {
+      if {[lindex $load 0] ni {SCD port}} { lappend sinks $load }
+    }
+    lassign [lindex $sinks 0] pin object
+    if {[llength $sinks] == 1 && $pin eq "D"} {
+      lappend scan_problems "chain $index ends on [$last getName], which feeds only [[$object getInst] getName]"
+    }
+  }
+  lappend lengths $length
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  incr scan_flops
+  if {![dict exists $on_chain $inst]} { lappend scan_problems "[$inst getName] is on no chain" }
+}
+set core_lengths [lrange $lengths 0 [expr {$scan_core_chains - 1}]]
+if {[llength $core_lengths] == $scan_core_chains} {
+  set longest [tcl::mathfunc::max {*}$core_lengths]
+  set shortest [tcl::mathfunc::min {*}$core_lengths]
+  if {$longest - $shortest > max(1, 0.01 * $longest)} {
+    lappend scan_problems "clk_core chains range from $shortest to $longest flip-flops"
+  }
+}
+verdict [expr {$scan_flops > 0 && [llength $lengths] == $scan_chains && [llength $scan_problems] == 0}] \
+  "$scan_chains scan chains of [join $lengths {, }] flip-flops, $scan_flops in all" $scan_problems
+
+puts [expr {$failures ? "FLOORPLAN FAIL" : "FLOORPLAN PASS"}]

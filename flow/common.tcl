@@ -1,0 +1,39 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set result_dir $::env(RESULT_DIR)
+set report_dir $::env(REPORT_DIR)
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+
+set_thread_count 4
+
+# LIBRARIES
+# The SRAM views come from the kit's own folder, whose Liberty gives A_DOUT
+# its 64 fF limit in the file's unit. The fast SRAM view is characterized at
+# -55 C, the cells' at -40 C.
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $sram_masters {
+  read_liberty -corner slow $sram_views/lib/${master}_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram_views/lib/${master}_fast_1p32V_m55C.lib
+}
+
+proc read_technology {} {
+  global platform sram_views sram_masters
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  foreach master $sram_masters {
+    read_lef $sram_views/lef/$master.lef
+  }
+}
+
+# The flow frees scan_en, which the functional SDC holds low, so that repair
+# buffers its tree and times the shift paths between registers with the
+# functional clocks. Reports read the SDC as written, as sign-off does.
+proc read_constraints {{as_written 0}} {
+  read_sdc $::env(SDC_FILE)
+  if {!$as_written} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}

@@ -1,0 +1,21 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/settings.tcl
+
+read_db $result_dir/5_global_place.odb
+read_constraints
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+repair_design
+detailed_placement
+
+# SETUP REPAIR
+# Hold waits for the clock tree, where it is repaired at both corners.
+estimate_parasitics -placement
+repair_timing -setup -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $result_dir/6_detail_place.odb

@@ -1,0 +1,192 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK DOMAINS
+# A flip-flop belongs to the clock port that its clock pin traces back to,
+# through clock gates, buffers and inverters.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set next ""
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set next [$input getNet]
+        break
+      }
+    }
+    if {$next eq ""} { return "" }
+    set net $next
+  }
+  return ""
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {$port ni {clk_core clk_cfg}} {
+    error "scan flip-flop [$inst getName] is clocked from '$port'"
+  }
+  dict set flops $inst $port
+}
+
+# SUCCESSORS
+# A flip-flop whose output feeds nothing but the data input of one other
+# flip-flop is kept directly in front of it, so that the stages of a
+# synchronizer stay together and no chain ends on a first stage.
+set follower {}
+set leader {}
+dict for {inst port} $flops {
+  set sinks {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  if {[llength $sinks] != 1} continue
+  set sink [lindex $sinks 0]
+  set next [$sink getInst]
+  if {[[$sink getMTerm] getName] ne "D" || ![dict exists $flops $next]} continue
+  if {[dict get $flops $next] ne $port || $next eq $inst} continue
+  dict set follower $inst $next
+  dict set leader $next $inst
+}
+
+# A group is a run of flip-flops joined by successors, placed where its
+# first member stands. A closed loop of successors is opened at any member.
+set groups {clk_core {} clk_cfg {}}
+set grouped {}
+dict for {inst port} $flops {
+  if {[dict exists $grouped $inst]} continue
+  set first $inst
+  set seen [dict create $first 1]
+  while {[dict exists $leader $first] && ![dict exists $seen [dict get $leader $first]]} {
+    set first [dict get $leader $first]
+    dict set seen $first 1
+  }
+  set members [list $first]
+  dict set grouped $first 1
+  set current $first
+  while {[dict exists $follower $current] && ![dict exists $grouped [dict get $follower $current]]} {
+    set current [dict get $follower $current]
+    lappend members $current
+    dict set grouped $current 1
+  }
+  lassign [$first getLocation] x y
+  dict lappend groups $port [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $members]
+}
+
+# ORDER
+# The clk_core groups are cut into seven vertical slices of equal flip-flop
+# count, and the clk_cfg groups form the last chain. A chain runs down the
+# west half of its slice and back up the east half, row band by row band, so
+# that it starts and ends near the north edge, where its scan ports are.
+proc serpentine {groups downward} {
+  set band 15.12
+  set keyed {}
+  foreach group $groups {
+    lassign $group x y
+    set row [expr {int(floor($y / $band))}]
+    if {$downward} { set row [expr {-$row}] }
+    lappend keyed [list $row [expr {($row % 2 == 0) ? $x : -$x}] $group]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }]
+}
+
+proc group_size {groups} {
+  set size 0
+  foreach group $groups { incr size [llength [lindex $group 2]] }
+  return $size
+}
+
+proc route_slice {groups} {
+  set sorted [lsort -real -index 0 $groups]
+  set half [expr {[group_size $sorted] / 2}]
+  set west {}
+  set east {}
+  set count 0
+  foreach group $sorted {
+    if {$count < $half} { lappend west $group } else { lappend east $group }
+    incr count [llength [lindex $group 2]]
+  }
+  set members {}
+  foreach group [concat [serpentine $west 1] [serpentine $east 0]] {
+    lappend members {*}[lindex $group 2]
+  }
+  return $members
+}
+
+set chains {}
+set core_groups [lsort -real -index 0 [dict get $groups clk_core]]
+set total [group_size $core_groups]
+set slice {}
+set filled 0
+set index 0
+foreach group $core_groups {
+  lappend slice $group
+  incr filled [llength [lindex $group 2]]
+  if {$index < $scan_core_chains - 1 && $filled >= round(($index + 1) * $total / double($scan_core_chains))} {
+    lappend chains [route_slice $slice]
+    set slice {}
+    incr index
+  }
+}
+lappend chains [route_slice $slice]
+lappend chains [route_slice [dict get $groups clk_cfg]]
+if {[llength $chains] != $scan_chains} {
+  error "built [llength $chains] scan chains instead of $scan_chains"
+}
+
+# STITCH
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "no port $name" }
+  return $bterm
+}
+
+set report [open $report_dir/scan_chains.txt w]
+set listing [open $result_dir/scan_chains.txt w]
+set index 0
+foreach members $chains {
+  set scan_in [port_net $block "scan_in\[$index\]"]
+  set scan_out [port_net $block "scan_out\[$index\]"]
+  set previous [$scan_in getNet]
+  foreach inst $members {
+    set input [$inst findITerm SCD]
+    $input disconnect
+    $input connect $previous
+    set previous [[$inst findITerm Q] getNet]
+  }
+
+  # scan_out is tied low until here. The tie cell goes when nothing else
+  # uses it.
+  set old [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads == 0} {
+      foreach iterm [$old getITerms] { odb::dbInst_destroy [$iterm getInst] }
+      odb::dbNet_destroy $old
+    }
+  }
+
+  set port [dict get $flops [lindex $members 0]]
+  puts $report [format "chain %d  %-8s %5d flip-flops  first %s  last %s" $index $port [llength $members] \
+    [[lindex $members 0] getName] [[lindex $members end] getName]]
+  puts $listing "chain $index $port [llength $members]"
+  foreach inst $members { puts $listing "  [$inst getName]" }
+  incr index
+}
+close $report
+close $listing

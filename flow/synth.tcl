@@ -1,0 +1,73 @@
+yosys -import
+
+set top $::env(TOP)
+set result_dir $::env(RESULT_DIR)
+set report_dir $::env(REPORT_DIR)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set cell_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_libs [list \
+  $sram_views/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $sram_views/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib]
+
+# The kit's own exclusions, plus cells that ABC must never pick as logic
+# (delay cells, tri-state drivers and the antenna diode).
+set dont_use {}
+foreach cell {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+              sg13g2_dlygate4sd3_1 sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4
+              sg13g2_einvn_8 sg13g2_antennanp sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1
+              sg13g2_sdfrbpq_2 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1} {
+  lappend dont_use -dont_use $cell
+}
+
+# READ
+read_liberty -lib -overwrite $cell_lib {*}$macro_libs
+read_slang --top $top -D SYNTHESIS {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# GENERIC SYNTHESIS
+synth -top $top -flatten -booth -noabc -run :fine
+synth -top $top -booth -noabc -run fine:check
+
+# REGISTER NAMES
+# Flip-flops take the name of the register that they drive. No pass before
+# this one may purge, because a purge lets a port or a parent net win the
+# name over the register.
+splitnets
+yosys rename -wire t:*DFF*
+
+# MAPPING
+dfflibmap -liberty $cell_lib {*}$dont_use
+opt
+setundef -zero
+set constraint_file $result_dir/abc.constr
+set file [open $constraint_file w]
+puts $file "set_driving_cell sg13g2_buf_4"
+puts $file "set_load 6.0"
+close $file
+abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $cell_lib {*}$dont_use \
+  -constr $constraint_file -D [expr {round($::env(CORE_PERIOD_NS) * 1000)}]
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+insbuf -buf sg13g2_buf_1 A X
+
+# CHECK AND WRITE
+tee -o $report_dir/synth_check.txt check -mapped
+set liberty_args {}
+foreach lib [concat $cell_lib $macro_libs] { lappend liberty_args -liberty $lib }
+tee -o $report_dir/synth_stat.txt stat {*}$liberty_args
+
+proc count {selection} {
+  set text [tee -q -s result.string select -count {*}$selection]
+  if {![regexp {(\d+) objects} $text -> number]} { error "select -count gave '$text'" }
+  return $number
+}
+set cells [count {t:sg13g2_*}]
+set aside [count {t:sg13g2_buf_* t:sg13g2_tiehi t:sg13g2_tielo %u}]
+set flops [count {t:sg13g2_dfrbp*}]
+set file [open $report_dir/synth_cells.txt w]
+puts $file "logic cells [expr {$cells - $aside}] (buffers and ties aside), flip-flops $flops, all cells $cells"
+close $file
+
+write_verilog -noexpr -noattr -nohex -nodec $result_dir/1_synth.v
