@@ -123,3 +123,21 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# TESTS AND SIGN-OFF
+# Each signoff run gets its own folder, because a run empties its folder.
+SIGNOFF_CONFIG := signoff/tamarack_eq.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: model-test bench early ci
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+
+early: $(BUILD)/5_global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_global_place.odb --out $(SIGNOFF_OUT)/early
+
+ci: model-test bench ci-flow early

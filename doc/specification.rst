@@ -21,7 +21,7 @@ quantity                       value
 clk_core period                8.138 ns (122.88 MHz)
 cycles per chip                32 (3.84 Mcps)
 chips per slot, per frame      2,560 and 38,400 (15 slots)
-lanes L                        4 (parameter ``LANES``, 2 to 5 accepted)
+lanes L                        2 (parameter ``LANES``, 2 to 5 accepted)
 users                          L, user u is served by lane u
 FIR frame                      24 cycles per chip (12 delays, 2 antennas)
 FIR lag D                      3,700 chips
@@ -48,6 +48,26 @@ antenna into the tap store, in the bank that belongs to that slot. The FIR
 filters every chip n once chip n + D has been written. When it reaches the
 first chip of a user's slot it loads that slot's taps from the tap store into
 the user's lane. Results leave at the east pins one user at a time.
+
+Lane count
+----------
+
+The lane count is chosen after the first synthesis as the value in 2 to 5
+whose logic cell count, buffers and ties aside, comes nearest 32,000. The
+counts below come from the hierarchical synthesis pass (``make cells``) of the
+RTL as first integrated. Each lane adds about 5,700 cells with its share of the
+scheduler, registers and output. Every lane count lies well above 32,000,
+mainly because the kit has no full-adder cell, so the multipliers of the solver
+and the lanes are large. We therefore set L = 2.
+
+===== ============= ==========
+L     logic cells   flip-flops
+===== ============= ==========
+2     80,885        8,642
+3     86,557        9,608
+4     92,106        10,568
+5     98,153        11,537
+===== ============= ==========
 
 Chip input and chip buffer
 --------------------------

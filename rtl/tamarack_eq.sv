@@ -1,6 +1,6 @@
 // Chip-level LMMSE equalizer for the HSUPA users of one cell.
 module tamarack_eq #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk_core,
   input  logic        clk_cfg,

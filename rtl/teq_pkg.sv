@@ -8,10 +8,10 @@ package teq_pkg;
   localparam int FRAME_SLOTS = 15;
   localparam int TAPS = 12;
   localparam int DELAYS = 16;
-  localparam int SOLVER_LATENCY = 236;   // first estimate to last tap write, in cycles
+  localparam int SOLVER_LATENCY = 234;   // first estimate to last tap write, in cycles
 
   // Fixed-point scaling shared with the model
-  localparam int GAIN = 18;               // weight scale before the inverse transform
+  localparam int GAIN = 20;               // weight scale before the inverse transform
   localparam int FIR_SHIFT = 7;           // FIR accumulator to 10-bit output
 
 endpackage

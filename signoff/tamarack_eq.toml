@@ -2,7 +2,7 @@ include = "signoff/tamarack_eq.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/tamarack_eq/synth.v"
+synth = "build/tamarack_eq/1_synth.v"
 odb = "build/tamarack_eq/final.odb"
 gds = "build/tamarack_eq/final.gds"
 
@@ -14,8 +14,84 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["chip_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = ["eq_*"]
+modes = ["shift"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the flow replaces the flip-flops by scan flip-flops and stitches the chains after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request_level"]
+reason = "register port request level into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.done_level"]
+reason = "register port done level into clk_cfg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_request_sync.stage2"]
+reason = "echo of the synchronized request level into clk_cfg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.payload_we", "u_cfg_port.payload_address", "u_cfg_port.payload_data"]
+reason = "payload held by the cfg side while the request level is high; the core samples it only after its request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_data"]
+reason = "read data held by the core while the done level is high; the cfg side samples it only after its done synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through their own synchronizers"
