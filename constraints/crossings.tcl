@@ -4,8 +4,6 @@
 set cfg_request_level   {u_cfg_port.request_level*}
 set cfg_payload         {u_cfg_port.payload_*}
 set core_request_first  {u_registers.u_request_sync.stage1*/D}
-set core_request_synced {u_registers.u_request_sync.stage2*}
-set cfg_echo_first      {u_cfg_port.u_echo_sync.stage1*/D}
 set core_done_level     {u_registers.done_level*}
 set cfg_done_first      {u_cfg_port.u_done_sync.stage1*/D}
 set core_read_data      {u_registers.read_data*}
@@ -24,11 +22,6 @@ set_false_path -hold -from [get_cells $cfg_request_level] -to [get_pins $core_re
 # well before then.
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells $cfg_payload] -to [get_clocks clk_core]
 set_false_path -hold -from [get_cells $cfg_payload] -to [get_clocks clk_core]
-
-# The core's synchronized request returns to clk_cfg through the echo
-# synchronizer, bounded like the request level.
-set_max_delay 8.0 -ignore_clock_latency -from [get_cells $core_request_synced] -to [get_pins $cfg_echo_first]
-set_false_path -hold -from [get_cells $core_request_synced] -to [get_pins $cfg_echo_first]
 
 # The done level returns to clk_cfg through a two-stage synchronizer, bounded
 # like the request level.

@@ -77,7 +77,7 @@ address                 name            access   content
 0x02                    SOLVER_LATENCY  RO       Ls in clk_core cycles
 0x03                    LAG             RO       D = 3,700 chips
 0x04                    CELL_SLOT       RW       write 3:0 slot number; read 3:0 current cell slot, 4 load pending
-0x05                    STATUS          W1C      0 REJECTED
+0x05                    STATUS          W1C/RO   0 REJECTED (W1C), 1 OVERFLOW (RO)
 0x10 + 16 u + 0         CODE            RW       23:0 long scrambling code number, reset 0
 0x10 + 16 u + 1         OFFSET          RW       15:0 user frame start in chips, 0 to 38,399, reset 0
 0x10 + 16 u + 2         PILOTS          RW       3:0 pilot bits per slot, 3 to 8, reset 8
@@ -106,6 +106,11 @@ unchanged by writing 0.
   change at once and the FIR and ``eq_*`` D chips later. ``BUSY`` is 1 from the
   write until the FIR has applied the change. ``ESTIMATOR_ACTIVE`` and
   ``FIR_ACTIVE`` show the two sides.
+
+``STATUS.OVERFLOW``
+  Set when an FIR event queue or the estimator request queue is full when an
+  entry arrives. It marks a design error, never happens with the specified
+  chip timing, and is cleared only by a core reset.
 
 ``SOLVE_CYCLES``
   Measured for every solve, from the first estimate into the solver to the

@@ -383,17 +383,24 @@ done and stays high, with ``cfg_rdata`` valid for a read, until the host drops
 request. The registers and their rules are in the interface description.
 
 The cfg side holds a request level and the payload registers (address, write
-flag, data). The payload loads only while the handshake is idle and has no
-reset. Idle means that the request level and the synchronized done level are
-low and that the core has been seen to drop its synchronized request: the
-core's synchronized request level returns, inverted, through a third two-flop
-chain (``u_echo_sync``), which a cfg reset clears to "not yet seen low". So
-after a cfg reset no new payload loads until a request that the core had
-already taken is performed or dropped. The core side takes
-the request level through a two-flop synchronizer, performs the access in one
-cycle, captures read data and raises its done level, which returns through a
-two-flop synchronizer. The cfg side captures the read data when the
-synchronized done level rises.
+flag, data). The payload has no reset and loads only when a request starts,
+which needs the handshake idle (request level, synchronized done level and the
+host's acknowledge all low) and the cfg side out of reset for at least one
+cycle. Because a cfg reset lasts at least 4 clk_cfg cycles, by its end the core
+has either performed a request that it had already taken, with the old
+payload, or dropped it. The core side takes the request level through a
+two-flop synchronizer, performs the access in one cycle, captures read data
+and raises its done level, which returns through a two-flop synchronizer. The
+cfg side captures the read data and raises ``cfg_ack`` when the synchronized
+done level arrives while the core is out of reset.
+
+The request level falls once the host has sampled ``cfg_ack`` (it is still
+high one cycle after the acknowledge rose), not when the host drops
+``cfg_req``. So a core reset after the host has seen the acknowledge cannot
+repeat the access. A core reset before that drops ``cfg_ack`` at once, and the
+core performs the access again after its reset. A host that drops ``cfg_req``
+before the acknowledge ends the request once the core has answered. No new
+request starts until the host has dropped ``cfg_req``.
 
 Clocks, resets and test
 -----------------------
@@ -447,7 +454,6 @@ Names used by the constraints
   ``u_cfg_port.payload_*``              held address, write flag and data, clk_cfg
   ``u_cfg_port.u_done_sync``            done level synchronizer, clk_cfg
   ``u_cfg_port.u_core_ready_sync``      core-ready chain, clk_cfg
-  ``u_cfg_port.u_echo_sync``            request echo synchronizer, clk_cfg
   ``u_cfg_port.read_data``              captured read data, clk_cfg
   ``u_registers.u_request_sync``        request level synchronizer, clk_core
   ``u_registers.done_level``            done level, clk_core

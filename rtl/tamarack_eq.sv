@@ -111,6 +111,7 @@ module tamarack_eq #(
   logic                   cell_slot_load;
   logic                   cell_slot_pending;
   logic [3:0]             cell_slot_current;
+  logic                   queue_overflow;
   logic [LANES-1:0]       estimator_active;
   logic [LANES-1:0]       fir_active;
   logic [LANES-1:0]       missed_swap;
@@ -146,6 +147,7 @@ module tamarack_eq #(
     .cell_slot_load   (cell_slot_load),
     .cell_slot_pending(cell_slot_pending),
     .cell_slot_current(cell_slot_current),
+    .queue_overflow   (queue_overflow),
     .estimator_active (estimator_active),
     .fir_active       (fir_active),
     .missed_swap      (missed_swap),
@@ -206,6 +208,7 @@ module tamarack_eq #(
     .cell_slot_load   (cell_slot_load),
     .cell_slot_pending(cell_slot_pending),
     .cell_slot_current(cell_slot_current),
+    .queue_overflow   (queue_overflow),
     .estimator_active (estimator_active),
     .request_valid    (request_valid),
     .request_ready    (request_ready),

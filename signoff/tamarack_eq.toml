@@ -76,11 +76,6 @@ from = ["u_registers.done_level"]
 reason = "register port done level into clk_cfg"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_registers.u_request_sync.stage2"]
-reason = "echo of the synchronized request level into clk_cfg"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_cfg_port.payload_we", "u_cfg_port.payload_address", "u_cfg_port.payload_data"]
 reason = "payload held by the cfg side while the request level is high; the core samples it only after its request synchronizer"
