@@ -382,9 +382,27 @@ module tamarack_eq_tb;
 
   // REGISTER PORT
   localparam int ACK_TIMEOUT = 400;      // clk_cfg cycles
+  localparam real HOST_DELAY_NS = 1.0;   // host outputs change this long after a clk_cfg edge
 
   bit  host_abandoned = 1'b0;
   real ack_seen_ns = 0.0;
+
+  // The host samples cfg_ack and cfg_rdata 0.25 ns before each clk_cfg edge,
+  // which is the value a flip-flop takes at that edge. Read at the edge itself
+  // they may already show the edge's own update, and a reset edge is never
+  // closer than 0.5 ns to a clock edge.
+  logic        host_ack = 1'b0;
+  logic [31:0] host_rdata = '0;
+
+  initial begin
+    @(posedge clk_cfg);
+    forever begin
+      #(CFG_PERIOD_NS - 0.25);
+      host_ack = cfg_ack;
+      host_rdata = cfg_rdata;
+      @(posedge clk_cfg);
+    end
+  end
 
   function automatic logic [7:0] user_address(input int user, input int field);
     return 8'(16 + 16 * user + field);
@@ -396,38 +414,41 @@ module tamarack_eq_tb;
     int waited;
     acked = 1'b0;
     read_data = '0;
+    #(HOST_DELAY_NS);
     host_abandoned = !rst_cfg_n;
     if (host_abandoned) begin
       return;
     end
-    cfg_req <= 1'b1;
-    cfg_we <= write;
-    cfg_addr <= address;
-    cfg_wdata <= data;
+    cfg_req = 1'b1;
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = data;
     waited = 0;
     while (!host_abandoned) begin
       @(posedge clk_cfg);
       if (host_abandoned) begin
         break;
       end
-      if (cfg_ack) begin
+      if (host_ack) begin
         acked = 1'b1;
         ack_seen_ns = $realtime;
-        read_data = cfg_rdata;
-        cfg_req <= 1'b0;
+        read_data = host_rdata;
+        #(HOST_DELAY_NS);
+        cfg_req = 1'b0;
         break;
       end
       waited++;
       if (waited > ACK_TIMEOUT) begin
         fail($sformatf("no cfg_ack for the access to address %02h (write %0b)", address, write));
-        cfg_req <= 1'b0;
+        #(HOST_DELAY_NS);
+        cfg_req = 1'b0;
         return;
       end
     end
     waited = 0;
     while (acked && !host_abandoned) begin
       @(posedge clk_cfg);
-      if (!cfg_ack) begin
+      if (!host_ack) begin
         break;
       end
       waited++;
@@ -436,9 +457,10 @@ module tamarack_eq_tb;
         return;
       end
     end
-    cfg_we <= 1'($urandom);
-    cfg_addr <= 8'($urandom);
-    cfg_wdata <= $urandom;
+    #(HOST_DELAY_NS);
+    cfg_we = 1'($urandom);
+    cfg_addr = 8'($urandom);
+    cfg_wdata = $urandom;
   endtask
 
   task automatic write_register(input logic [7:0] address, input logic [31:0] data);
@@ -832,6 +854,9 @@ module tamarack_eq_tb;
     end
     if (left > 0) begin
       fail($sformatf("%0d expected outputs never delivered", left));
+    end
+    if (lanes_read < 0) begin
+      fail("LANES never read in this run");
     end
     if (solve_reads == 0) begin
       fail("no SOLVE_CYCLES read in this run");

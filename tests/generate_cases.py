@@ -6,6 +6,7 @@ Run from the repository root: python3 tests/generate_cases.py [RUN ...]
 
 import math
 import os
+import re
 import sys
 
 import numpy as np
@@ -44,6 +45,7 @@ SWEEP_READ = 4
 # REGISTER MAP
 ADDRESS_ID = block.ADDRESS_ID
 ADDRESS_LANES = block.ADDRESS_LANES
+ADDRESS_SOLVER_LATENCY = block.ADDRESS_SOLVER_LATENCY
 ADDRESS_LAG = block.ADDRESS_LAG
 ADDRESS_CELL_SLOT = block.ADDRESS_CELL_SLOT
 ADDRESS_STATUS = block.ADDRESS_STATUS
@@ -56,7 +58,10 @@ SOLVE_CYCLES = block.SOLVE_CYCLES
 LATE_POWER = block.LATE_POWER
 WINDOW_POWER = block.WINDOW_POWER
 
-LANES = 4
+# Lane count of the block as built (the RTL default of LANES)
+LANES = 2
+RTL_TOP = os.path.join(ROOT, "rtl", "tamarack_eq.sv")
+
 PERIOD_NS = 8.138
 CHIP_CYCLES = 32
 CHIP_NS = CHIP_CYCLES * PERIOD_NS
@@ -85,6 +90,16 @@ SWEEP_CASE_NS = 5000.0
 
 def user_address(user, register):
     return block.user_address(user, register)
+
+
+def check_lane_count():
+    """Refuses to write vectors for another lane count than the RTL default."""
+    with open(RTL_TOP) as handle:
+        found = re.search(r"parameter\s+int\s+LANES\s*=\s*(\d+)", handle.read())
+    if found is None:
+        raise RuntimeError(f"no LANES parameter in {RTL_TOP}")
+    if int(found.group(1)) != LANES:
+        raise RuntimeError(f"the RTL default is LANES = {found.group(1)}, the vectors are for {LANES}")
 
 
 def setup_writes(user, code, offset, pilots, enable_after=None):
@@ -374,9 +389,9 @@ def user_signals(rng, settings, power_db=None):
 
 # RUNS
 def workload():
-    """L users at full rate through a frame end, throughput measured."""
+    """Both users at full rate through a user frame end, throughput measured."""
     case = Case("workload", seed=11)
-    settings = [(0x0A5A51, 37, 3), (0x13C2E7, 2801, 4), (0x7F00D1, 1777, 8), (0x2468AC, 2300, 8)]
+    settings = [(0x0A5A51, 37, 3), (0x7F00D1, 1201, 8)]
     last_offset = max(offset for _, offset, _ in settings)
     count = last_offset + FRAME_CHIPS + LAG + 400
     users = user_signals(case.rng, settings)
@@ -407,7 +422,7 @@ def frame():
     """User frame starts away from the cell frame, set by OFFSET and CELL_SLOT, pilot counts 3 and 8."""
     case = Case("frame", seed=12)
     cell_slot = 14
-    settings = [(0x000101, 36100, 8), (0xABCDEF, 38000, 3), (0x555555, 37000, 3), (0x0F0F0F, 35900, 8)]
+    settings = [(0x000101, 36100, 8), (0xABCDEF, 38000, 3)]
     count = 9500
     users = user_signals(case.rng, settings)
 
@@ -438,8 +453,8 @@ def frame():
 def registers():
     """Enable, disable, OFFSET and PILOTS writes against slot boundaries, and the write rules."""
     case = Case("registers", seed=13)
-    count = 13000
-    settings = [(0x111111, 10, 8), (0x222222, 1000, 3), (0x333333, 300, 4), (0x444444, 700, 3)]
+    count = 14400
+    settings = [(0x111111, 10, 8), (0x222222, 1000, 3)]
     users = user_signals(case.rng, settings)
     words, marks = make_signal(users, count, seed=41)
 
@@ -454,53 +469,88 @@ def registers():
     # until chip 0, which carries chip_slot, and refuses the enable meanwhile.
     writes += [(PRE, 0x08, 0x1234), (PRE, ADDRESS_STATUS, 0), (PRE, ADDRESS_STATUS, 1),
                (PRE, ADDRESS_CELL_SLOT, 15), (PRE, user_address(LANES, CODE), 0x777777),
-               (PRE, ADDRESS_ID, 0), (PRE, user_address(0, OFFSET), FRAME_CHIPS),
+               (PRE, ADDRESS_ID, 0), (PRE, ADDRESS_LANES, 7), (PRE, user_address(0, SOLVE_CYCLES), 5),
+               (PRE, user_address(1, CONTROL), 0xE), (PRE, user_address(0, OFFSET), FRAME_CHIPS),
                (PRE, user_address(0, PILOTS), 2), (PRE, user_address(0, PILOTS), 9),
-               (PRE, ADDRESS_CELL_SLOT, 0), (PRE, user_address(3, CONTROL), 1)]
+               (PRE, ADDRESS_CELL_SLOT, 0), (PRE, user_address(1, CONTROL), 1)]
 
+    # User 0 runs, is disabled mid-slot, reprogrammed once BUSY clears and
+    # disabled again one chip before a boundary. User 1 starts one chip before
+    # its frame start, is disabled on a boundary chip, which waits a slot, and
+    # is re-enabled on its new frame start chip, which waits a whole frame.
     timed = [
         (0, user_address(0, CONTROL), 1),
-        (1, user_address(2, CONTROL), 1),
-        (2, user_address(3, CONTROL), 1),
         (20, ADDRESS_STATUS, 1),
         (30, user_address(0, FLAGS), 2),
-        (31, user_address(3, FLAGS), 2),
+        (31, user_address(1, FLAGS), 2),
         (400, user_address(0, PILOTS), 4),            # enabled: rejected
         (404, user_address(0, FLAGS), 2),
-        (500, user_address(2, CONTROL), 0),           # busy until the FIR starts: rejected
-        (504, user_address(2, FLAGS), 3),
+        (500, user_address(0, CONTROL), 0),           # busy until the FIR starts: rejected
+        (504, user_address(0, FLAGS), 3),
         (997, user_address(1, OFFSET), 1000),
         (999, user_address(1, CONTROL), 1),           # one chip before the frame start
         (1200, user_address(1, OFFSET), 5),           # enabled: rejected
-        (1300, user_address(3, CONTROL), 1),          # no change: nothing happens
+        (1204, user_address(1, FLAGS), 2),
+        (1300, user_address(1, CONTROL), 1),          # no change: nothing happens
         (3740, user_address(0, CONTROL), 0),          # mid-slot disable
         (4500, user_address(0, OFFSET), 77),          # busy: rejected
+        (4504, user_address(0, FLAGS), 2),
         (4600, user_address(0, CONTROL), 1),          # busy: rejected
-        (5420, user_address(2, CONTROL), 0),          # disable on the boundary chip
-        (5819, user_address(3, CONTROL), 0),          # one chip before the boundary
+        (4604, user_address(0, FLAGS), 2),
+        (4620, ADDRESS_CELL_SLOT, 2),                 # user 1 enabled: rejected
+        (4630, ADDRESS_STATUS, 1),
+        (6120, user_address(1, CONTROL), 0),          # on the boundary chip
+        (7000, ADDRESS_CELL_SLOT, 5),                 # both disabled but busy: rejected
+        (7010, ADDRESS_STATUS, 1),
         (8850, user_address(0, CODE), 0x0ABCDE),
         (8851, user_address(0, PILOTS), 3),
         (8852, user_address(0, OFFSET), 8900),
         (8853, user_address(0, FLAGS), 3),
+        (8870, ADDRESS_CELL_SLOT, 6),                 # user 1 still busy: rejected
+        (8880, ADDRESS_STATUS, 1),
         (8899, user_address(0, CONTROL), 1),          # one chip before the new frame start
-        (9540, user_address(3, PILOTS), 8),
-        (9541, user_address(3, OFFSET), 9800),
-        (9800, user_address(3, CONTROL), 1),          # on the frame start chip: waits a frame
-        (11700, user_address(2, CODE), 0x0C0DE5),
-        (11710, ADDRESS_CELL_SLOT, 2),                # users enabled: rejected
-        (11720, ADDRESS_STATUS, 1),
+        (12400, user_address(1, PILOTS), 8),
+        (12401, user_address(1, OFFSET), 12700),
+        (12402, user_address(1, CODE), 0x0C0DE5),
+        (12403, user_address(1, FLAGS), 3),
+        (12700, user_address(1, CONTROL), 1),         # on the frame start chip
+        (13000, user_address(1, CONTROL), 0),         # busy: rejected
+        (13004, user_address(1, FLAGS), 2),
+        (14019, user_address(0, CONTROL), 0),         # one chip before the boundary
     ]
     writes += timed
+
+    # Undefined addresses, among them users 2 and up, and read-only
+    # registers, one at a time with STATUS read after each
+    probes = [(0x08, 1), (user_address(LANES, CODE), 0x123), (user_address(LANES, CONTROL), 1),
+              (user_address(LANES + 1, OFFSET), 9), (user_address(7, FLAGS), 3), (0xFF, 0xFFFFFFFF),
+              (user_address(0, 0x0F), 1), (user_address(1, 0x08), 1), (0x06, 1),
+              (ADDRESS_SOLVER_LATENCY, 0), (ADDRESS_LAG, 0), (user_address(0, LATE_POWER), 1),
+              (user_address(1, WINDOW_POWER), 1), (user_address(0, SOLVE_CYCLES), 0)]
+    probe_chips = []
+    for number, (address, data) in enumerate(probes):
+        chip = 40 + 6 * number
+        writes += [(chip, address, data), (chip + 3, ADDRESS_STATUS, 1)]
+        probe_chips.append((chip, address))
     result = case.begin(words, marks, writes)
 
     # Checks before the first chip follow the writes there
     for address in (ADDRESS_ID, ADDRESS_LANES, ADDRESS_LAG, ADDRESS_STATUS, ADDRESS_CELL_SLOT, 0x06, 0x08,
-                    user_address(LANES, CODE), user_address(0, OFFSET), user_address(0, PILOTS),
-                    user_address(0, FLAGS), user_address(1, FLAGS), user_address(3, FLAGS),
-                    user_address(3, CONTROL), user_address(0, 0x0F)):
+                    user_address(LANES, CODE), user_address(LANES, CONTROL), user_address(0, OFFSET),
+                    user_address(0, PILOTS), user_address(0, SOLVE_CYCLES), user_address(0, FLAGS),
+                    user_address(1, FLAGS), user_address(1, CONTROL), user_address(0, 0x0F)):
         case.lines.insert(len(case.lines) - 1, line(OP_READ, PRE, address, result.read(address, PRE),
                                                     ALL_BITS, FLAG_NO_DEADLINE))
         case.paused_accesses += 1
+
+    # The model's Ls is a parameter, so SOLVER_LATENCY is read back for the bench's own comparison
+    for chip, address in probe_chips:
+        case.read(chip + 1, ADDRESS_STATUS)
+        if address == ADDRESS_SOLVER_LATENCY:
+            case.accesses[case.start + chip + 2] = line(OP_LATENCY, case.start + chip + 2)
+        else:
+            case.read(chip + 2, address)
+        case.read(chip + 4, ADDRESS_STATUS)
 
     # Reads a few chips after each write, and of CONTROL around the FIR changes
     for after_chip, address, _ in timed:
@@ -509,8 +559,8 @@ def registers():
         if address >= block.USER_BASE:
             case.read(after_chip + 3, address)
             case.read(after_chip + 4, user_address(user, CONTROL))
-    for chip in (5, 12, 3730, 4010, 4410, 4710, 5140, 5430, 5830, 8000, 8845, 8910, 9530, 9900, 11000,
-                 11690, 12610):
+    for chip in (5, 12, 1005, 3700, 3720, 4690, 4710, 5140, 6125, 8000, 8675, 8690, 8820, 8840, 8910, 11000,
+                 12370, 12390, 12610, 12705, 14010, 14025):
         for user in range(LANES):
             case.read(chip, user_address(user, CONTROL))
     case.after_estimates()
@@ -521,27 +571,40 @@ def registers():
     return case
 
 
+def spliced(users_per_slot, count, offset, seeds, **options):
+    """Chips whose users and channels change at each slot start after offset."""
+    pieces = [signal.generate(users, count, seed=seed, **options)
+              for users, seed in zip(users_per_slot, seeds)]
+    words = np.array(pieces[0].words)
+    for slot in range(1, len(pieces)):
+        start = offset + SLOT_CHIPS * slot
+        words[start:] = pieces[slot].words[start:]
+    return words, pieces[0].marks, pieces
+
+
 def scaling():
-    """Full-scale input, a user 30 dB below another, a zero channel and a slot of zero input."""
+    """Full-scale input, a user 30 dB below the other, a slot of zero input and a zero channel.
+
+    Both users have eight pilot bits at one offset, so their pilot fields end
+    on the same chip.
+    """
     case = Case("scaling", seed=14)
     offset = 500
     count = 9600
-    settings = [(0x00AAAA, offset, 8), (0x00BBBB, offset, 8), (0x00CCCC, offset, 3), (0x00DDDD, offset, 4)]
-    users = user_signals(case.rng, settings, power_db=[0.0, -30.0, 0.0, 0.0])
-    users[2].paths = []
-    first = signal.generate(users, count, snr_db=25.0, rms=60.0, seed=51)
-    second = signal.generate(users, count, snr_db=25.0, rms=60.0, seed=52)
-    zero_from = offset + SLOT_CHIPS
-    zero_to = offset + 2 * SLOT_CHIPS
-    words = np.concatenate([first.words[:zero_from], np.zeros(zero_to - zero_from, dtype=np.uint32),
-                            second.words[zero_to:]])
+    settings = [(0x00AAAA, offset, 8), (0x00BBBB, offset, 8)]
+    weak = user_signals(case.rng, settings, power_db=[0.0, -30.0])
+    silent = user_signals(case.rng, settings)
+    silent[1].paths = []
+    words, marks, pieces = spliced([weak, weak, silent], count, offset, seeds=(51, 51, 52),
+                                   snr_db=25.0, rms=64.0)
+    words[offset + SLOT_CHIPS:offset + 2 * SLOT_CHIPS] = 0
     writes = []
     for user, (code, user_offset, pilots) in enumerate(settings):
         writes += setup_writes(user, code, user_offset, pilots, enable_after=user)
-    result = case.begin(words, first.marks, writes)
+    result = case.begin(words, marks, writes)
     case.after_estimates()
     case.finish()
-    case.notes.append(f"clipped samples {first.clipped} and {second.clipped}")
+    case.notes.append(f"clipped samples {pieces[0].clipped} and {pieces[2].clipped}")
     for user in range(LANES):
         case.notes.append(f"user {user} exponents {[record.exponent for record in result.slots[user]]}, "
                           f"noise {[record.noise for record in result.slots[user]]}")
@@ -549,32 +612,34 @@ def scaling():
 
 
 def late_paths():
-    """Single paths at every delay from 0 to 15, four users a slot, with the power registers."""
+    """Single paths at every delay from 0 to 15, two users over eight slots, with the power registers."""
     case = Case("late", seed=15)
     offset = 200
-    count = 10500
-    pilots = [3, 4, 8, 3]
-    delays = [[0, 12, 5, 15], [11, 3, 14, 8], [1, 13, 6, 9], [2, 4, 7, 10]]
-    codes = [0x010203, 0x040506, 0x070809, 0x0A0B0C]
-    pieces = []
-    marks = None
-    for slot, slot_delays in enumerate(delays + [delays[-1]]):
+    pilots = [4, 8]
+    delays = [[0, 11], [12, 3], [5, 14], [15, 8], [1, 9], [13, 2], [6, 4], [10, 7]]
+    if sorted(sum(delays, [])) != list(range(16)):
+        raise RuntimeError("late: the delays do not cover 0 to 15 once each")
+    codes = [0x010203, 0x040506]
+
+    # The last slot's taps reach the FIR for a few hundred chips
+    count = offset + SLOT_CHIPS * (len(delays) - 1) + LAG + 300
+    users_per_slot = []
+    for slot_delays in delays + [delays[-1]]:
         users = []
         for user in range(LANES):
             gain = complex(case.rng.normal(), case.rng.normal()) / math.sqrt(2)
             users.append(signal.UserSignal(code=codes[user], offset=offset, pilots=pilots[user],
                                            paths=[(slot_delays[user], gain, 0.6 * gain * 1j)]))
-        produced = signal.generate(users, count, snr_db=20.0, seed=60 + slot)
-        pieces.append(produced.words)
-        marks = produced.marks
-    words = np.array(pieces[0])
-    for slot in range(1, len(pieces)):
-        start = offset + SLOT_CHIPS * slot
-        words[start:] = pieces[slot][start:]
+        users_per_slot.append(users)
+    words, marks, _ = spliced(users_per_slot, count, offset, seeds=range(60, 60 + len(users_per_slot)),
+                              snr_db=20.0)
     writes = []
     for user in range(LANES):
         writes += setup_writes(user, codes[user], offset, pilots[user], enable_after=user)
     result = case.begin(words, marks, writes)
+    for user in range(LANES):
+        if len(result.slots[user]) < len(delays):
+            raise RuntimeError(f"late: user {user} has {len(result.slots[user])} estimates")
     case.after_estimates()
     case.finish()
     for user in range(LANES):
@@ -587,7 +652,7 @@ def late_paths():
 def enable_at_reset():
     """Users enabled before the first chip become active at their OFFSET, not at chip 0."""
     case = Case("enable_at_reset", seed=17)
-    settings = [(0x123456, 0, 3), (0x654321, 150, 8), (0x0F1E2D, 777, 4), (0x3C4B5A, 2559, 3)]
+    settings = [(0x123456, 0, 3), (0x3C4B5A, 2559, 4)]
     count = 4000 + 2600
     users = user_signals(case.rng, settings)
     words, marks = make_signal(users, count, seed=81)
@@ -625,7 +690,7 @@ def resets():
     register_list = all_registers()
 
     # Traffic, a cfg reset of minimum length and a longer one, then a core reset
-    settings = [(0x1F1F1F, 10, 8), (0x2E2E2E, 400, 3), (0x3D3D3D, 800, 4), (0x4C4C4C, 1200, 3)]
+    settings = [(0x1F1F1F, 10, 8), (0x2E2E2E, 400, 3)]
     users = user_signals(rng, settings)
     words, marks = make_signal(users, 4100, seed=71)
     writes = []
@@ -634,7 +699,7 @@ def resets():
     case.begin(words, marks, writes)
     case.after_estimates()
     case.cfg_reset(3800, MIN_RESET_NS, then_read=user_address(1, OFFSET))
-    case.cfg_reset(3900, 1000.0, then_read=user_address(2, CODE))
+    case.cfg_reset(3900, 1000.0, then_read=user_address(0, CODE))
     case.core_reset(RESET_CORE, 900.0)
 
     # Random start states, each ended by a minimum-length reset. In the first
@@ -645,9 +710,10 @@ def resets():
     for user in range(LANES):
         writes += random_settings(rng, user)
     writes += [(PRE, ADDRESS_CELL_SLOT, int(rng.integers(0, 15))), (0, user_address(0, CONTROL), 1),
-               (1, user_address(2, CONTROL), 1), (9, 0x0C, 1), (11, user_address(1, PILOTS), 2)]
+               (1, user_address(1, CONTROL), 1), (9, 0x0C, 1), (11, user_address(1, PILOTS), 2),
+               (13, user_address(LANES, PILOTS), 4)]
     case.begin(words, marks, writes, immediate=True, checks_before=register_list)
-    next_chip = case.cfg_reset(600, MIN_RESET_NS, then_read=user_address(3, CODE))
+    next_chip = case.cfg_reset(600, MIN_RESET_NS, then_read=user_address(1, CODE))
     for address in register_list:
         next_chip = case.read(next_chip, address) + 1
     case.core_reset(RESET_CORE, MIN_RESET_NS)
@@ -656,13 +722,13 @@ def resets():
     writes = []
     for user in range(LANES):
         writes += random_settings(rng, user)
-    writes += [(0, user_address(1, CONTROL), 1), (1, user_address(3, CONTROL), 1),
-               (3, ADDRESS_CELL_SLOT, int(rng.integers(0, 15))), (7, user_address(3, OFFSET), FRAME_CHIPS + 5)]
+    writes += [(0, user_address(1, CONTROL), 1), (1, user_address(0, CONTROL), 1),
+               (3, ADDRESS_CELL_SLOT, int(rng.integers(0, 15))), (7, user_address(1, OFFSET), FRAME_CHIPS + 5)]
     case.begin(words, marks, writes, immediate=True, checks_before=register_list)
     case.core_reset(RESET_CORE | RESET_CFG, MIN_RESET_NS)
 
     # The block starts afresh
-    settings = [(0x5B5B5B, 20, 3), (0x6A6A6A, 300, 8), (0x797979, 600, 4), (0x888888, 900, 8)]
+    settings = [(0x5B5B5B, 20, 3), (0x6A6A6A, 300, 8)]
     users = user_signals(rng, settings)
     words, marks = make_signal(users, 4700, seed=74)
     writes = []
@@ -693,6 +759,7 @@ RUNS = {
 
 
 def main(arguments):
+    check_lane_count()
     names = arguments or list(RUNS)
     total_bytes = 0
     for name in names:
