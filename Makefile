@@ -26,7 +26,8 @@ export REPORT_DIR := $(REPORTS)
 export SDC_FILE := $(FUNC_SDC)
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan scan pdn place detail timing cells solver-slack check-floorplan check-flow ci-flow image clean-flow FORCE
+.PHONY: synth floorplan scan pdn place detail clone cts groute droute fill final gds timing cells solver-slack \
+  check-floorplan check-flow ci-flow image final-image clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -35,6 +36,13 @@ scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 place: $(BUILD)/5_global_place.odb
 detail: $(BUILD)/6_detail_place.odb
+clone: $(BUILD)/6_clone.odb
+cts: $(BUILD)/7_clock_tree.odb
+groute: $(BUILD)/8_global_route.odb
+droute: $(BUILD)/9_detail_route.odb
+fill: $(BUILD)/10_fill.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 timing: $(REPORTS)/6_detail_place_timing.txt
 cells: $(REPORTS)/module_cells.txt
 
@@ -88,6 +96,56 @@ $(BUILD)/detail.md5: $(BUILD)/5_global_place.odb flow/detail_place.tcl $(FLOW_CO
 $(BUILD)/6_detail_place.odb: $(BUILD)/detail.md5
 	$(call run,$(OPENROAD) -no_init -exit flow/detail_place.tcl,$(LOGS)/6_detail_place.log)
 
+# REGISTER CLONING
+$(BUILD)/clone.md5: $(BUILD)/6_detail_place.odb flow/clone_registers.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(stamp)
+$(BUILD)/6_clone.odb: $(BUILD)/clone.md5
+	$(call run,$(OPENROAD) -no_init -exit flow/clone_registers.tcl,$(LOGS)/6_clone.log)
+	@sed -n '/^CLONED/,/^$$/p' $(REPORTS)/6_clone_registers.txt
+
+# CLOCK TREE AND ROUTING
+BACKEND_COMMON := $(FLOW_COMMON) flow/stage_report.tcl
+
+$(BUILD)/cts.md5: $(BUILD)/6_detail_place.odb flow/clock_tree.tcl $(BACKEND_COMMON) $(SDC_FILES) FORCE
+	$(stamp)
+$(BUILD)/7_clock_tree.odb: $(BUILD)/cts.md5
+	$(call run,$(OPENROAD) -no_init -exit flow/clock_tree.tcl,$(LOGS)/7_clock_tree.log)
+
+$(BUILD)/groute.md5: $(BUILD)/7_clock_tree.odb flow/global_route.tcl $(BACKEND_COMMON) $(SDC_FILES) FORCE
+	$(stamp)
+$(BUILD)/8_global_route.odb: $(BUILD)/groute.md5
+	$(call run,$(OPENROAD) -no_init -exit flow/global_route.tcl,$(LOGS)/8_global_route.log)
+
+$(BUILD)/droute.md5: $(BUILD)/8_global_route.odb flow/detail_route.tcl $(BACKEND_COMMON) $(SDC_FILES) FORCE
+	$(stamp)
+$(BUILD)/9_detail_route.odb: $(BUILD)/droute.md5
+	$(call run,$(OPENROAD) -no_init -exit flow/detail_route.tcl,$(LOGS)/9_detail_route.log)
+
+$(BUILD)/fill.md5: $(BUILD)/9_detail_route.odb flow/fill.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(BUILD)/10_fill.odb: $(BUILD)/fill.md5
+	$(call run,$(OPENROAD) -no_init -exit flow/fill.tcl,$(LOGS)/10_fill.log)
+
+# FINAL VIEWS
+# The database, DEF, netlist and SPEF come from one session. The GDS merges
+# the kit's cell and SRAM layouts into the DEF.
+$(BUILD)/final.md5: $(BUILD)/10_fill.odb flow/final.tcl $(BACKEND_COMMON) $(SDC_FILES) FORCE
+	$(stamp)
+$(BUILD)/final.odb: $(BUILD)/final.md5
+	$(call run,$(OPENROAD) -no_init -exit flow/final.tcl,$(LOGS)/final.log)
+
+GDS_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach master,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(master).gds)
+LEF_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach master,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef)
+
+$(BUILD)/gds.md5: $(BUILD)/final.odb flow/stream_gds.py FORCE
+	$(stamp)
+$(BUILD)/final.gds: $(BUILD)/gds.md5
+	$(call run,klayout -b -zz -r flow/stream_gds.py -rd def_file=$(BUILD)/final.def -rd top_cell=$(TOP) \
+	  -rd output_file=$@ -rd lef_files="$(LEF_FILES)" -rd gds_files="$(GDS_FILES)" \
+	  -rd map_file=$(abspath $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map),$(LOGS)/final_gds.log)
+
 # REPORTS
 $(REPORTS)/%_timing.txt: $(BUILD)/%.odb flow/report_timing.tcl $(FLOW_COMMON) $(SDC_FILES)
 	STAGE=$* $(call run,$(OPENROAD) -no_init -exit flow/report_timing.tcl,$(LOGS)/$*_timing.log)
@@ -99,6 +157,9 @@ solver-slack: $(BUILD)/6_detail_place.odb
 
 image: $(BUILD)/6_detail_place.odb
 	STAGE=6_detail_place QT_QPA_PLATFORM=offscreen $(call run,$(OPENROAD) -no_init -exit flow/save_image.tcl,$(LOGS)/image.log)
+
+final-image: $(BUILD)/final.odb
+	STAGE=final QT_QPA_PLATFORM=offscreen $(call run,$(OPENROAD) -no_init -exit flow/save_image.tcl,$(LOGS)/final_image.log)
 
 # CHECKS
 # The floorplan check holds the placed design and the flow's settings to the
@@ -141,3 +202,21 @@ early: $(BUILD)/5_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_global_place.odb --out $(SIGNOFF_OUT)/early
 
 ci: model-test bench ci-flow early
+
+# POST-LAYOUT CHECKS
+# The scan check flushes every chain of a netlist in shift mode and holds it
+# to the flow's chain report. The reset check runs the RTL, or RESET_NETLIST
+# when one is given, from an unknown state through both resets.
+NETLIST ?= $(BUILD)/final.v
+SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
+RESET_NETLIST ?=
+
+.PHONY: scan-check reset-check
+
+scan-check:
+	$(PYTHON) tests/scan/scan_check.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) --top $(TOP) \
+	  --work $(BUILD)/scan_check
+
+reset-check:
+	$(PYTHON) tests/reset_x/reset_x_check.py --design $(DESIGN_JSON) --top $(TOP) --work build/reset_check \
+	  $(if $(RESET_NETLIST),--netlist $(RESET_NETLIST))

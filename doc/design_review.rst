@@ -140,3 +140,106 @@ Second reading of the plan
      - The weights are multiplied by Np in the bin unit, which cancels the
        factor.
      - model test of equal amplitude for Np = 3 to 8
+
+Review of the specification
+---------------------------
+
+The first specification was read by a reviewer who had no part in it, with
+the requirements and the specification only, working cases by hand and with
+small scripts. The lag budget, the reciprocal over every mantissa, the
+transforms against a floating-point DFT, the tap mapping, the noise units and
+the accumulator widths were found correct. The faults below were found there,
+or while the units were built (U1, U2), and are fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - S1
+     - After a reset the user counters are aligned to ``OFFSET`` 0. The host
+       writes ``OFFSET`` 20,000 and enables at cell position 30,000; the
+       enable takes effect where the old counters wrap, 20,000 chips off the
+       true frame start. A ``CELL_SLOT`` load under a running user also
+       shortens a slot so that the estimate trigger never comes.
+     - high
+     - An enable takes effect at the chip whose cell position equals
+       ``OFFSET``; ``CELL_SLOT`` writes are rejected while any user is enabled
+       or busy, and enables while a load is pending.
+     - bench ``registers``, ``frame`` and ``enable_at_reset``
+   * - S2
+     - A cfg reset at 10 ns lets the payload reload at 20 ns while the core
+       performs the old request at 21.3 ns, so it reads ID instead of writing
+       ``CONTROL``.
+     - medium
+     - The payload cannot load while the cfg side is in reset or in the cycle
+       after; with the minimum reset length the core has finished or dropped
+       the request by then.
+     - bench ``resets`` (transfer sweep)
+   * - S3
+     - With clk_cfg at 5 MHz an 80 ns core reset falls between two clk_cfg
+       edges, the done synchronizer never falls and stale read data is
+       acknowledged.
+     - medium
+     - The minimum reset length is 4 clk_cfg cycles and 10 clk_core cycles,
+       with both clocks running, in the specification and the integration
+       notes.
+     - none: a rule for the host; the bench runs clk_cfg at 50 MHz only
+   * - S4
+     - The correlation indexed the code by chip within the slot, so every
+       slot but slot 0 would be correlated with the wrong code.
+     - low
+     - The code is indexed by the chip's place in the user's frame.
+     - model code tests; bench ``workload`` over 15 slots
+   * - S5
+     - GAIN, FIR_SHIFT, Ls and the 448-cycle limit were not given.
+     - low
+     - All are in the specification; Ls is read from ``SOLVER_LATENCY``.
+     - bench: every run prints ``solver_latency``
+   * - S6
+     - Bins read from bit-reversed places and weights written in natural
+       order in one array: a short bin pipeline overwrites bin 24 with W(3)
+       before reading it.
+     - low
+     - The solver's schedule reads every bin before the first weight is
+       written to its place.
+     - solver unit comparison with the model; bench outputs
+   * - S7
+     - 2,048 chips at (-128, -128) give E = 2^26, one above a signed 27-bit
+       register.
+     - low
+     - E is unsigned.
+     - bench ``scaling`` (full-scale slot)
+   * - S8
+     - Rejection rules for ``CELL_SLOT`` 15, read-only registers and users
+       u >= L were not given.
+     - low
+     - Table in the interface description.
+     - bench ``registers``
+   * - S9
+     - A disable could have queued both a boundary event and a stop event,
+       three events in a two-entry queue.
+     - low
+     - One event per boundary carries the start and stop flags; a full queue
+       sets ``STATUS.OVERFLOW``.
+     - bench reads ``STATUS`` in every run
+   * - U1
+     - A core reset after ``cfg_ack`` rose but before the host sampled it
+       returned read data from before the reset; a write already seen
+       acknowledged was performed again after a core reset.
+     - medium
+     - The request level falls once the host has sampled the acknowledge;
+       a core reset before that withdraws the acknowledge and the access is
+       performed after the reset.
+     - bench ``resets`` (transfer sweep)
+   * - U2
+     - A tap swap takes about 27 cycles per lane, not 14, because a
+       requester is granted at most every second cycle.
+     - low
+     - The lag budget is recomputed with five swaps of 133 cycles; D = 3,700
+       still holds.
+     - specification, Choice of D

@@ -331,8 +331,10 @@ Swaps
   lane becomes or stays active, and if the tap set of its bank is marked
   written, the FIR reads the 12 words into the lane's tap registers and clears
   the mark. If it is not written, the old taps stay and ``FLAGS.MISSED`` is
-  set. A swap pauses the FIR for the 12 reads and their pipeline (about 14
-  cycles per lane). The FIR catches up at 8 cycles per chip.
+  set. A swap pauses the FIR for the 12 reads and their pipeline. A requester
+  of the tap store is granted at most every second cycle, so a swap takes
+  about 27 cycles per lane (61 cycles for two lanes on one chip, 133 for
+  five). The FIR catches up at 8 cycles per chip.
 
 Output
   The results of a frame leave in lane order, one every floor(24 / L) cycles,
@@ -347,11 +349,12 @@ Choice of D
   estimate is done 44,500 cycles (1,391 chips) after its pilot field, and its
   taps are written Ls cycles later (under 15 chips). The tap set is therefore
   written by chip 2,048 + 16 + 1,391 + 15 = 3,470 of the slot, while the FIR
-  reaches the slot's start at chip D. Five swap pauses of 14 cycles delay the
-  FIR by under 3 chips, and the window reads chip n + 11. The writer must not
-  reach chip n + 4,096 - 1 before the FIR has read it, which holds for
-  D + 12 + 3 < 4,096. We set D = 3,700, which leaves 230 chips of margin for the
-  tap set and 381 before the writer.
+  reaches the slot's start at chip D. Five swaps on one chip (133 cycles)
+  delay the FIR by under 5 chips, and the window reads chip n + 11. The writer
+  must not reach chip n + 4,096 - 1 before the FIR has read it, which holds for
+  D + 12 + 5 < 4,096. We set D = 3,700, which leaves 230 chips of margin for the
+  tap set and 379 before the writer. The estimator as built serves a user in at
+  most 8,358 cycles at Np = 8, under the 8,900 assumed here.
 
 Choice of GAIN and FIR_SHIFT
   In accumulator units the weight of bin k is
