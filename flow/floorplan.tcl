@@ -50,14 +50,15 @@ split_tie sg13g2_tiehi L_HI
 split_tie sg13g2_tielo L_LO
 
 # OUTLINE
-# The die is fixed at RTL freeze. The scan netlist of the full RTL holds
-# 1,188,820 um2 of standard cells (ABC's buffers removed, ties shared) and the
-# five macros 671,260 um2, so 56% utilization needs a core of 3,321,600 um2.
-# With a die 1.4 times as wide as it is high and the core 36 sites
-# (17.28 um) and 5 rows (18.90 um) inside its edge, the die is 1,571.9 um
-# high, rounded up to 406 rows, and 1.4 times that wide on the site grid.
-set die_width 2201.28
-set die_height 1572.48
+# The die is fixed at RTL freeze. The scan netlist of the full RTL at two
+# lanes holds 988,440 um2 of standard cells (ABC's buffers removed, ties
+# shared) and the five macros 671,260 um2, so 56% utilization needs a core of
+# 2,963,750 um2. With a die 1.4 times as wide as it is high and the core 36
+# sites (17.28 um) and 5 rows (18.90 um) inside its edge, the die is
+# 1,484.8 um high, rounded up to 383 rows, and 1.4 times that wide on the
+# site grid.
+set die_width 2079.84
+set die_height 1485.54
 set margin_x 17.28
 set margin_y 18.90
 initialize_floorplan -site CoreSite \

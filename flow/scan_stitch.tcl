@@ -151,6 +151,43 @@ proc port_net {block name} {
   return $bterm
 }
 
+# A chain ends on a flip-flop that the functional reset clears, so that
+# scan_out is known after a reset in functional mode.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A flip-flop whose output feeds exactly one data pin may be the first stage
+# of a synchronizer, so it never ends a chain either.
+proc single_data_load {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} { lappend loads [[$iterm getMTerm] getName] }
+  }
+  return [expr {[llength $loads] == 1 && [lindex $loads 0] eq "D"}]
+}
+
+set ordered {}
+foreach members $chains {
+  for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
+    set candidate [lindex $members $position]
+    set before [expr {$position > 0 ? [[lindex $members [expr {$position - 1}]] getName] : ""}]
+    if {[has_reset $candidate] && ![single_data_load $candidate]
+        && ![string match *stage* [$candidate getName]] && ![string match *stage1* $before]} break
+  }
+  if {$position < 0} { error "a scan chain has no flip-flop with a reset" }
+  set last [lindex $members $position]
+  lappend ordered [concat [lreplace $members $position $position] [list $last]]
+}
+set chains $ordered
+
 set report [open $report_dir/scan_chains.txt w]
 set listing [open $result_dir/scan_chains.txt w]
 set index 0
@@ -170,6 +207,8 @@ foreach members $chains {
   set old [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous
+  # A shared tie net keeps its other loads and must give up the port's name,
+  # or the written netlist drives scan_out from two places.
   if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
     set loads 0
     foreach iterm [$old getITerms] {
@@ -178,6 +217,8 @@ foreach members $chains {
     if {$loads == 0} {
       foreach iterm [$old getITerms] { odb::dbInst_destroy [$iterm getInst] }
       odb::dbNet_destroy $old
+    } else {
+      $old rename "scan_tie_$index"
     }
   }
 
