@@ -205,8 +205,9 @@ or while the units were built (U1, U2), and are fixed in the specification.
        order in one array: a short bin pipeline overwrites bin 24 with W(3)
        before reading it.
      - low
-     - The solver's schedule reads every bin before the first weight is
-       written to its place.
+     - Each weight is written back to the register its bin came from, so no
+       bin is overwritten before it is read; the inverse transform then reads
+       in bit-reversed order.
      - solver unit comparison with the model; bench outputs
    * - S7
      - 2,048 chips at (-128, -128) give E = 2^26, one above a signed 27-bit

@@ -50,6 +50,8 @@ Despreader
   the first chip of the frame at which it became active, D = 3,700 chip
   instants after that chip entered, until the chip at which it became
   inactive. ``eq_slot`` is set on the first chip of each of the user's slots.
+  While ``eq_valid`` is low, ``eq_user``, ``eq_i``, ``eq_q`` and ``eq_slot``
+  hold the values of the last chip delivered (0 after a core reset).
 
 Register port
 -------------

@@ -104,8 +104,8 @@ module teq_solver
   assign estimate[0] = {estimate0_im, estimate0_re};
   assign estimate[1] = {estimate1_im, estimate1_re};
 
-  // Write sources: 0 estimates (swap places the estimate in bank 1), 1
-  // butterfly results in bank order, 2 a weight, written to one bank only.
+  // Write sources: 0 estimate and zero, 1 butterfly results in bank order,
+  // 2 a weight, which only the enabled bank takes
   for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
     assign first_read[antenna] = read_swap ? bank1_read[antenna] : bank0_read[antenna];
     assign second_read[antenna] = read_swap ? bank0_read[antenna] : bank1_read[antenna];

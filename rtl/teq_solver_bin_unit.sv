@@ -21,7 +21,7 @@ module teq_solver_bin_unit
 );
 
   // Components are ordered antenna 0 real, antenna 0 imaginary, antenna 1
-  // real, antenna 1 imaginary. The same bin is read again four cycles later
+  // real, antenna 1 imaginary. The same bin is read again three cycles later
   // (reread) for the conjugate, which saves carrying it down the pipe.
   localparam int SQUARE_ROWS = 7;
 
@@ -68,6 +68,8 @@ module teq_solver_bin_unit
   endfunction
 
   // STAGE 1: SQUARES, CARRY-SAVE
+  // Every row is non-negative and a square is at most 2^22, so the carry
+  // row never drops a bit and sum + carry is the square itself.
   logic [3:0][22:0] stage1_square_sum;
   logic [3:0][22:0] stage1_square_carry;
 
@@ -156,9 +158,9 @@ module teq_solver_bin_unit
   end
 
   // STAGE 3: SEED AND NEWTON PRODUCT, CARRY-SAVE
-  // SEED(i) = round(2^23 / (129 + 2 i)) is indexed by m bits 14:9. Only -q = -m x0
-  // modulo 2^25 is formed. Over every mantissa q lies within 2^24 of 2^31,
-  // so 2^31 - q is recovered from these bits.
+  // SEED(i) = round(2^23 / (129 + 2 i)) is indexed by m bits 14:9. Only
+  // -q = -m x0 modulo 2^25 is formed. Over every mantissa q lies within 2^24
+  // of 2^31, so 2^31 - q is recovered from these bits.
   logic [15:0]     seed [64];
   logic [16:0]     negative_seed [64];
   logic [5:0]      seed_index;
@@ -212,16 +214,17 @@ module teq_solver_bin_unit
   // the correction v - 2^16 = (2^31 - q) >> 15 is formed (10 bits, signed).
   // Then x1 = rnd(x0 v, 16) = bits 31:16 of x0 2^16 + x0 (v - 2^16) + 2^15,
   // which lies in 32,768 to 65,532 for every mantissa.
-  logic [24:0]     negative_product;
-  logic [9:0]      correction;
-  logic [5*32-1:0] reciprocal_rows;
-  logic            reciprocal_last;
-  logic [31:0]     reciprocal_constant;
-  logic [31:0]     reciprocal_sum;
-  logic [31:0]     reciprocal_carry;
-  logic [31:0]     stage4_reciprocal_sum;
-  logic [31:0]     stage4_reciprocal_carry;
-  logic [5:0]      stage4_shift;
+  logic [24:0]      negative_product;
+  logic [9:0]       correction;
+  logic [5*32-1:0]  reciprocal_rows;
+  logic             reciprocal_last;
+  logic [31:0]      reciprocal_constant;
+  logic [31:0]      reciprocal_sum;
+  logic [31:0]      reciprocal_carry;
+  logic [31:0]      stage4_reciprocal_sum;
+  logic [31:0]      stage4_reciprocal_carry;
+  logic [5:0]       stage4_shift;
+  logic [3:0][11:0] stage4_bin;
 
   assign negative_product = stage3_product_sum + stage3_product_carry;
   assign correction = negative_product[24:15];
@@ -251,10 +254,11 @@ module teq_solver_bin_unit
     stage4_reciprocal_sum <= reciprocal_sum;
     stage4_reciprocal_carry <= reciprocal_carry;
     stage4_shift <= stage3_shift;
+    stage4_bin <= reread;
   end
 
   // STAGE 5: RECIPROCAL AND CONJUGATE
-  // The conjugate of the reread bin is scaled by Np, so W = conj(H) Np x1.
+  // The conjugate is scaled by Np, so W = conj(H) Np x1.
   logic [31:0]      reciprocal_full;
   logic [4:0]       pilot_factor;
   logic [4:0]       negative_pilot_factor;
@@ -270,27 +274,18 @@ module teq_solver_bin_unit
     stage5_reciprocal <= reciprocal_full[31:16];
     for (int n = 0; n < 4; n++) begin
       if (n % 2 == 1) begin
-        stage5_conjugate[n] <= 16'($signed(reread[n]) * $signed(negative_pilot_factor));
+        stage5_conjugate[n] <= 16'($signed(stage4_bin[n]) * $signed(negative_pilot_factor));
       end else begin
-        stage5_conjugate[n] <= 16'($signed(reread[n]) * $signed(pilot_factor));
+        stage5_conjugate[n] <= 16'($signed(stage4_bin[n]) * $signed(pilot_factor));
       end
     end
     stage5_shift <= stage4_shift;
   end
 
   // STAGE 6: WEIGHT PRODUCTS, CARRY-SAVE
-  // The weight is z = conj(H) Np x1 scaled by 2^(GAIN - 16 - s) with
-  // s = e + p. With L = GAIN - 16, the rounded weight is (z + 2^(s - L - 1))
-  // 2^L shifted right by s when s > L, and z 2^(L - s) otherwise. The
-  // rounding term is added here.
-  localparam int LIFT = GAIN - 16;
-
-  logic [31:0]      rounding;
   logic [3:0][31:0] stage6_weight_sum;
   logic [3:0][31:0] stage6_weight_carry;
   logic [5:0]       stage6_shift;
-
-  assign rounding = stage5_shift > 6'(LIFT) && stage5_shift <= 6'(LIFT + 30) ? 32'd1 << (stage5_shift - 6'(LIFT + 1)) : 32'd0;
 
   for (genvar n = 0; n < 4; n++) begin : g_weight
     logic [9*32-1:0] rows;
@@ -312,10 +307,10 @@ module teq_solver_bin_unit
     );
 
     teq_solver_compressor #(
-      .ROWS (11),
+      .ROWS (10),
       .WIDTH(32)
     ) u_compressor (
-      .rows ({rounding, constant + (32'(last) << 16), rows}),
+      .rows ({constant + (32'(last) << 16), rows}),
       .sum  (sum),
       .carry(carry)
     );
@@ -330,33 +325,53 @@ module teq_solver_bin_unit
     stage6_shift <= stage5_shift;
   end
 
-  // STAGE 7: WEIGHT SUMS
-  logic [3:0][31:0] stage7_weight;
-  logic [5:0]       stage7_shift;
+  // STAGE 7: WEIGHT SUMS AND COARSE SHIFT
+  // The weight is z = conj(H) Np x1 scaled by 2^(GAIN - 16 - s) with
+  // s = e + p. Shifting z 2^(GAIN - 15) right by s and rounding the last bit
+  // away gives the half-up result for a net right shift and the exact
+  // product for a net left shift. The shift by the multiple of 16 is done
+  // here and the rest in the next stage.
+  localparam int SCALED_BITS = 32 + GAIN - 15;
 
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < 4; n++) begin
-      stage7_weight[n] <= stage6_weight_sum[n] + stage6_weight_carry[n];
-    end
-    stage7_shift <= stage6_shift;
-  end
-
-  // STAGE 8: DENORMALIZATION AND SATURATION
-  // For s > L + 30 the weight rounds to 0 because |z| < 2^30.
-  localparam int SCALED_BITS = 32 + LIFT;
-
-  logic signed [SCALED_BITS-1:0] shifted [4];
-  logic [3:0][11:0]              stage8_weight;
+  logic [3:0][31:0]            weight_full;
+  logic [3:0][SCALED_BITS-1:0] stage7_weight;
+  logic [3:0]                  stage7_shift;
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      shifted[n] = (SCALED_BITS'($signed(stage7_weight[n])) <<< LIFT) >>> stage7_shift;
+      weight_full[n] = stage6_weight_sum[n] + stage6_weight_carry[n];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      stage8_weight[n] <= stage7_shift > 6'(LIFT + 30) ? 12'd0 : saturate(shifted[n]);
+      stage7_weight[n] <= (SCALED_BITS'($signed(weight_full[n])) <<< (GAIN - 15)) >>> {stage6_shift[5:4], 4'd0};
+    end
+    stage7_shift <= stage6_shift[3:0];
+  end
+
+  // STAGE 8: FINE SHIFT, ROUNDING AND SATURATION
+  // The rounded weight is (y + 1) >> 1. The increment covers the low 13 bits
+  // of y only, because the bits above them decide saturation.
+  logic [3:0][11:0] stage8_weight;
+
+  for (genvar n = 0; n < 4; n++) begin : g_round
+    logic [SCALED_BITS-1:0] shifted;
+    logic                   in_range;
+    logic [12:0]            rounded;
+
+    assign shifted = $signed(stage7_weight[n]) >>> stage7_shift;
+    assign in_range = shifted[SCALED_BITS-1:12] == '0 || shifted[SCALED_BITS-1:12] == '1;
+    assign rounded = 13'(($signed(shifted[12:0]) + 14'sd1) >>> 1);
+
+    always_ff @(posedge clk) begin
+      if (!in_range) begin
+        stage8_weight[n] <= shifted[SCALED_BITS-1] ? 12'h800 : 12'h7ff;
+      end else if (rounded == 13'd2048) begin
+        stage8_weight[n] <= 12'h7ff;
+      end else begin
+        stage8_weight[n] <= rounded[11:0];
+      end
     end
   end
 
@@ -364,15 +379,5 @@ module teq_solver_bin_unit
   assign weight0_im = stage8_weight[1];
   assign weight1_re = stage8_weight[2];
   assign weight1_im = stage8_weight[3];
-
-  function automatic logic [11:0] saturate(input logic signed [SCALED_BITS-1:0] value);
-    if (value > SCALED_BITS'(2047)) begin
-      return 12'h7ff;
-    end
-    if (value < -SCALED_BITS'(2048)) begin
-      return 12'h800;
-    end
-    return value[11:0];
-  endfunction
 
 endmodule

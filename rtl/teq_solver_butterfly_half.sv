@@ -1,4 +1,4 @@
-// One half of the butterfly's complex product, first x first_twiddle plus second x second_twiddle, in carry-save form.
+// One half of the butterfly's complex product, in carry-save form.
 module teq_solver_butterfly_half (
   input  logic [12:0] first,
   input  logic [11:0] first_twiddle,

@@ -35,6 +35,8 @@ module teq_solver_compressor #(
 
   assign level_rows[0] = rows;
 
+  // Each level replaces groups of three rows by a sum and a carry row. The
+  // carry out of the top bit is dropped, so the rows add modulo 2^WIDTH.
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     localparam int COUNT = rows_after(level);
     localparam int GROUPS = COUNT / 3;

@@ -39,7 +39,7 @@ module teq_solver_control
   // cycle its result is written back.
   localparam int BUTTERFLY_LATENCY = 3;
   localparam int BIN_LATENCY = 8;
-  localparam int REREAD_DELAY = 4;
+  localparam int REREAD_DELAY = 3;
   localparam int TRANSFORM_CYCLES = 80;
   localparam int FORWARD_START = DELAYS;
   localparam int BIN_START = FORWARD_START + TRANSFORM_CYCLES + BUTTERFLY_LATENCY;
@@ -152,7 +152,6 @@ module teq_solver_control
   logic       bin_write_enable1;
   logic [3:0] access_write_address0;
   logic [3:0] access_write_address1;
-  logic       access_write_swap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,7 +165,6 @@ module teq_solver_control
       bin_write_enable1 <= 1'b0;
       access_write_address0 <= 4'd0;
       access_write_address1 <= 4'd0;
-      access_write_swap <= 1'b0;
     end else begin
       inverse <= inverse_read;
       twiddle_index <= read_access[3:0];
@@ -188,11 +186,9 @@ module teq_solver_control
       bin_write_enable0 <= bin_write && !(^bin_write_address);
       bin_write_enable1 <= bin_write && ^bin_write_address;
       if (bin_write) begin
-        access_write_swap <= ^bin_write_address;
         access_write_address0 <= bin_write_address[4:1];
         access_write_address1 <= bin_write_address[4:1];
       end else begin
-        access_write_swap <= write_access[12];
         access_write_address0 <= write_access[11:8];
         access_write_address1 <= write_access[7:4];
       end
@@ -204,28 +200,21 @@ module teq_solver_control
   logic       load;
   logic [3:0] load_index;
   logic       load_swap;
+  logic [2:0] load_word;
 
   assign load = start || (running && count < 9'(DELAYS));
   assign load_index = count[3:0];
   assign load_swap = ^load_index;
+  assign load_word = load_index[3:1];
 
-  always_comb begin
-    if (load) begin
-      write_enable0 = 1'b1;
-      write_enable1 = 1'b1;
-      write_swap = load_swap;
-      write_source = SOURCE_LOAD;
-      write_address0 = {load_swap, load_index[3:1]};
-      write_address1 = {!load_swap, load_index[3:1]};
-    end else begin
-      write_enable0 = butterfly_write || bin_write_enable0;
-      write_enable1 = butterfly_write || bin_write_enable1;
-      write_swap = access_write_swap;
-      write_source = butterfly_write ? SOURCE_BUTTERFLY : SOURCE_BIN;
-      write_address0 = access_write_address0;
-      write_address1 = access_write_address1;
-    end
-  end
+  // Only loads use the swap, because butterfly results arrive in bank
+  // order and a weight is offered to both banks
+  assign write_enable0 = load || butterfly_write || bin_write_enable0;
+  assign write_enable1 = load || butterfly_write || bin_write_enable1;
+  assign write_swap = load_swap;
+  assign write_source = load ? SOURCE_LOAD : butterfly_write ? SOURCE_BUTTERFLY : SOURCE_BIN;
+  assign write_address0 = load ? {load_swap, load_word} : access_write_address0;
+  assign write_address1 = load ? {!load_swap, load_word} : access_write_address1;
 
   // TAP WRITES AND COMPLETION
   always_ff @(posedge clk or negedge rst_n) begin
@@ -248,11 +237,11 @@ module teq_solver_control
     return cycle >= 9'(first) && cycle < 9'(first + length);
   endfunction
 
-  // Bins are taken in an order whose entry parity equals bit 2 of the bin
-  // count, so that a bin and its reread four cycles later always use
-  // different banks. The weight goes back to the entry that held the bin.
+  // Bins are taken in an order whose entry parity alternates, so that a bin
+  // and its reread three cycles later always use different banks. The
+  // weight goes back to the entry that held the bin.
   function automatic logic [4:0] bin_entry(input logic [4:0] index);
-    return {index[4:3], index[1:0], ^index};
+    return {index[4:1], ^index};
   endfunction
 
   function automatic logic [4:0] reverse(input logic [4:0] value);
