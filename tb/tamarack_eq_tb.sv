@@ -349,6 +349,33 @@ module tamarack_eq_tb;
     segment_matched[user]++;
   endfunction
 
+  // Between chips the despreader pins hold the last chip delivered, and 0
+  // from a core reset until the next chip.
+  logic [2:0] held_user = '0;
+  logic [9:0] held_i = '0;
+  logic [9:0] held_q = '0;
+  logic       held_slot = 1'b0;
+
+  always @(negedge rst_core_n) begin
+    held_user = '0;
+    held_i = '0;
+    held_q = '0;
+    held_slot = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    if (outputs_armed && eq_valid) begin
+      held_user = eq_user;
+      held_i = eq_i;
+      held_q = eq_q;
+      held_slot = eq_slot;
+    end else if (outputs_armed && {eq_user, eq_i, eq_q, eq_slot} != {held_user, held_i, held_q, held_slot}) begin
+      fail($sformatf("eq_valid low but user %0d slot %0b I %0d Q %0d, the last chip delivered was user %0d slot %0b I %0d Q %0d",
+                     eq_user, eq_slot, $signed(eq_i), $signed(eq_q), held_user, held_slot,
+                     $signed(held_i), $signed(held_q)));
+    end
+  end
+
   // Drops what is left of the current segment when a core reset starts
   function automatic void close_segment();
     for (int user = 0; user < MAX_USERS; user++) begin

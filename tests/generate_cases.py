@@ -16,6 +16,7 @@ sys.path.insert(0, ROOT)
 
 from model import block, signal                                    # noqa: E402
 from model.arith import FRAME_CHIPS, LAG, SLOT_CHIPS                 # noqa: E402
+from model.pilots import SYMBOL_CHIPS                                # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 
@@ -87,6 +88,13 @@ LAST_FREE_CHIPS = 3
 PAUSED_ACCESS_NS = 300.0
 SWEEP_CASE_NS = 5000.0
 
+# Cycles from the chip that requests an estimate at Np = 3 to the first
+# estimate into the solver, for the estimator as built: four a chip over
+# 784 chips and about 70 for scaling and hand-off. Only the tap store
+# contention segments use it.
+ESTIMATE_CYCLES_NP3 = 3206
+RTL_PACKAGE = os.path.join(ROOT, "rtl", "teq_pkg.sv")
+
 
 def user_address(user, register):
     return block.user_address(user, register)
@@ -100,6 +108,15 @@ def check_lane_count():
         raise RuntimeError(f"no LANES parameter in {RTL_TOP}")
     if int(found.group(1)) != LANES:
         raise RuntimeError(f"the RTL default is LANES = {found.group(1)}, the vectors are for {LANES}")
+
+
+def solver_latency():
+    """SOLVER_LATENCY of the RTL, in cycles."""
+    with open(RTL_PACKAGE) as handle:
+        found = re.search(r"localparam\s+int\s+SOLVER_LATENCY\s*=\s*(\d+)", handle.read())
+    if found is None:
+        raise RuntimeError(f"no SOLVER_LATENCY in {RTL_PACKAGE}")
+    return int(found.group(1))
 
 
 def setup_writes(user, code, offset, pilots, enable_after=None):
@@ -543,6 +560,18 @@ def registers():
                                                     ALL_BITS, FLAG_NO_DEADLINE))
         case.paused_accesses += 1
 
+    # A CELL_SLOT of 15 with every user idle is refused at once, with no load left pending
+    refused = writes.index((PRE, ADDRESS_CELL_SLOT, 15))
+    image = block.Registers([block.UserRegisters() for _ in range(LANES)])
+    for _, address, data in writes[:refused + 1]:
+        block.write_register(image, address, data, LANES)
+    position = case.lines.index(line(OP_WRITE, PRE, ADDRESS_CELL_SLOT, 15, 0, FLAG_NO_DEADLINE)) + 1
+    for address in (ADDRESS_STATUS, ADDRESS_CELL_SLOT):
+        value = block.read_register(image, address, LANES, block.DEFAULT_SOLVER_LATENCY, LAG, 0)
+        case.lines.insert(position, line(OP_READ, PRE, address, value, ALL_BITS, FLAG_NO_DEADLINE))
+        position += 1
+        case.paused_accesses += 1
+
     # The model's Ls is a parameter, so SOLVER_LATENCY is read back for the bench's own comparison
     for chip, address in probe_chips:
         case.read(chip + 1, ADDRESS_STATUS)
@@ -650,7 +679,11 @@ def late_paths():
 
 
 def enable_at_reset():
-    """Users enabled before the first chip become active at their OFFSET, not at chip 0."""
+    """Users enabled before the first chip become active at their OFFSET, not at chip 0.
+
+    The later segments start the same way after a core reset and put the
+    tap writes of user 1 on the first swap of lane 0.
+    """
     case = Case("enable_at_reset", seed=17)
     settings = [(0x123456, 0, 3), (0x3C4B5A, 2559, 4)]
     count = 4000 + 2600
@@ -663,10 +696,49 @@ def enable_at_reset():
     result = case.begin(words, marks, writes)
     for user in range(LANES):
         case.read(5, user_address(user, CONTROL))
+
+    # User 0 has solved and user 1 not yet, so user 1's estimate registers still read 0
+    if not result.slots[0][0].write_cycle < CHIP_CYCLES * 1200 < CHIP_CYCLES * result.slots[1][0].request_chip:
+        raise RuntimeError("enable_at_reset: chip 1200 is not between the first solves of users 0 and 1")
+    for number, register in enumerate((SOLVE_CYCLES, LATE_POWER, WINDOW_POWER)):
+        case.read(1200 + number, user_address(1, register))
     case.after_estimates()
-    case.finish()
     for user in range(LANES):
         case.notes.append(f"user {user} first slot at chip {result.slots[user][0].start}")
+
+    # TAP STORE CONTENTION
+    # Lane 0's first swap reads its twelve words from about 4 to 27 cycles
+    # after chip A0 + D enters. User 1 (Np = 3) requests the estimate of its
+    # second slot at chip A1 + 2,560 + 783, and its twelve tap writes end
+    # ESTIMATE_CYCLES_NP3 + Ls cycles later. A1 is set so that the writes
+    # end about 20 cycles into the swap chip, among the reads. The other two
+    # segments move A1 a chip either way, so that one segment still meets
+    # the swap if the estimate and solve take about 40 cycles more or less.
+    swap_offset = 30
+    pilots = 3
+    request_chip = SLOT_CHIPS + SYMBOL_CHIPS * pilots + 15
+    lead = round((ESTIMATE_CYCLES_NP3 + solver_latency() - 20) / CHIP_CYCLES)
+    count = swap_offset + LAG + 48
+    for number, shift in enumerate((-1, 0, 1)):
+        case.core_reset(RESET_CORE, MIN_RESET_NS)
+        write_offset = swap_offset + LAG - request_chip - lead + shift
+        settings = [(0x0F0F0F + number, swap_offset, 8), (0x505050 + number, write_offset, pilots)]
+        users = user_signals(case.rng, settings)
+        words, marks = make_signal(users, count, seed=82 + number)
+        writes = []
+        for user, (code, offset, user_pilots) in enumerate(settings):
+            writes += setup_writes(user, code, offset, user_pilots)
+            writes.append((PRE, user_address(user, CONTROL), 1))
+        result = case.begin(words, marks, writes)
+        swaps = [record.swap_chip for record in result.slots[0]]
+        if swaps != [swap_offset + LAG] or result.slots[0][0].missed:
+            raise RuntimeError(f"enable_at_reset: lane 0 swaps after chips {swaps}")
+        if len(result.outputs[0]) < 32:
+            raise RuntimeError("enable_at_reset: too few outputs after the contended swap")
+        case.after_estimates()
+        case.notes.append(f"contention segment {number + 1}: user 1 at offset {write_offset}, "
+                          f"lane 0 swap after chip {swaps[0]}, {len(result.outputs[0])} outputs")
+    case.finish()
     return case
 
 
