@@ -196,7 +196,7 @@ model-test:
 	$(PYTHON) -m pytest -q tests/model
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
 early: $(BUILD)/5_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_global_place.odb --out $(SIGNOFF_OUT)/early

@@ -10,9 +10,11 @@ repair_design
 detailed_placement
 
 # SETUP REPAIR
-# Hold waits for the clock tree, where it is repaired at both corners.
+# Hold waits for the clock tree, where it is repaired at both corners. The
+# margin keeps the solver's heavy stages off zero, so that wires added by the
+# tree and routing do not pull them away from the lighter ones.
 estimate_parasitics -placement
-repair_timing -setup -verbose
+repair_timing -setup -setup_margin $placement_setup_margin -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

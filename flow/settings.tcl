@@ -23,8 +23,25 @@ set place_density 0.62
 
 # SCAN
 set scan_chains 8
+set placement_setup_margin 1.0       ;# ns, setup repair after placement
 set scan_core_chains 7                ;# chains 0 to 6 on clk_core, the last on clk_cfg
+
+# CLOCK TREE
+set cts_cluster_size 8                ;# the Liberty fanout limit
+set cts_cluster_diameter 60           ;# um
+set cts_buffer_distance 100           ;# um between trunk buffers
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+
+# REPAIR
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set setup_margin 0.2                  ;# ns, held until extraction
+set hold_margin 0.1                   ;# ns, at both corners
+set slew_margin 20                    ;# percent, the SRAM inputs allow 0.6 ns
 
 # ROUTING
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set diode_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
