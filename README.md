@@ -8,7 +8,7 @@ circulant solve with a fixed latency, and filters the user's chips with it on
 one lane per user. It runs at 122.88 MHz with five kit SRAMs (four 512x64 for
 the chip buffer, one 256x48 for the taps) and a 50 MHz register port.
 
-![placed layout, run P2](runs/layout_small.png)
+![placed layout, run P3](runs/layout_small.png)
 
 The design is **not signed off**. It is placed on its fixed outline with setup
 met at the slow corner; clock tree, routing, GDS and the full sign-off run are
@@ -21,19 +21,20 @@ placement parasitics, not extracted ones.
 
 | target | required | measured | source |
 |---|---|---|---|
-| clk_core setup, slow corner, 5 % OCV, 250 ps uncertainty | slack >= 0 | +0.060 ns, TNS 0 (placed) | run P2, 0bcb798 |
-| hold at slow and fast, 50 ps | slack >= 0 | -0.658 / -0.272 ns before the clock tree | run P2 |
-| clk_cfg 50 MHz, shift 25 MHz | slack >= 0 | constrained in both SDCs; flow check passes, slack not yet reported per mode | run P2 |
-| outline | 1.4:1, fixed | 2,079.84 x 1,485.54 um (1.4001) | run P2 |
-| starting utilization | 56 % | 56.01 % | run P2 |
-| pin sides | chips west, results east, port, clocks, resets north | floorplan check passes | run P2 |
-| layers | Metal1 to TopMetal1 | floorplan check passes (not routed yet) | run P2 |
+| clk_core setup, slow corner, 5 % OCV, 250 ps uncertainty | slack >= 0 | +0.776 ns, TNS 0 (placed) | run P3, 0e9e403 |
+| hold at slow and fast, 50 ps | slack >= 0 | -0.572 / -0.240 ns before the clock tree | run P3 |
+| clk_cfg 50 MHz, shift 25 MHz | slack >= 0 | constrained in both SDCs; flow check passes, slack not yet reported per mode | run P3 |
+| outline | 1.4:1, fixed | 2,079.84 x 1,485.54 um (1.4001) | run P3 |
+| starting utilization | 56 % | 55.88 % | run P3 |
+| pin sides | chips west, results east, port, clocks, resets north | floorplan check passes | run P3 |
+| layers | Metal1 to TopMetal1 | floorplan check passes (not routed yet) | run P3 |
 | static IR drop | 3 % per rail | not run | open |
-| solver latency | fixed, <= 448 cycles | 234 cycles for every user and slot | bench, 9601f38 |
-| solver stage balance | every stage within 1.5 ns of the worst | spread 2.137 ns | run P2 |
-| throughput | 3.84 Mcps per lane | 7.68 Mcps over 2 lanes | bench, 9601f38 |
+| solver latency | fixed, <= 448 cycles | 234 cycles for every user and slot | bench, 3f26c9a |
+| solver stage balance | every stage within 1.5 ns of the worst | spread 0.775 ns (placed) | run P3 |
+| throughput | 3.84 Mcps per lane | 7.68 Mcps over 2 lanes | bench, 3f26c9a |
 | lane count | 2 to 5, nearest 32,000 logic cells | L = 2 (every L is above 32,000) | specification, Lane count |
-| register cloning record | before and after table | not yet in the flow | open |
+| register cloning record | before and after table | stage written (`make clone`), tried on P2: 40 registers cloned, worst cloned cone 0.872 to 1.365 ns; not yet on the clock tree's input | open |
+| bench quality | mutants 26 of 30 and 14 of 20, coverage 90 % | 27 of 30 and 17 of 20; coverage passes | CI of 0e9e403 |
 
 ## Closed and open
 
@@ -41,16 +42,24 @@ Closed:
 - Specification, interface description, integration notes and review table
   in `doc/`.
 - Bit-exact NumPy model with 75 tests (`model/`, `tests/model/`).
-- Full RTL at L = 2, passing all eight bench runs bit-exact against the model
-  (`signoff run --only lock,design,bench`).
+- Full RTL at L = 2, passing all eight bench runs bit-exact against the model,
+  with coverage and mutants passing (`signoff run --only
+  lock,design,bench,coverage,mutants`).
+- Placement on the fixed outline with setup met at the slow corner and the
+  solver's stages within 0.775 ns of each other (run P3).
 - Flow through detailed placement with content-stamped stages, the flow and
   floorplan checks, and the scan shift and four-state reset checks.
 
 Open (also in `signoff/pending` once the full sign-off has run):
 - Clock tree, hold repair, routing, antennas, fill, GDS and hand-off views.
-- Solver stage spread of 2.137 ns against 1.5 ns.
-- Register cloning of the FIR window, tap and sequencing registers.
-- Coverage, mutants and gate-level simulation have not yet been run in full.
+- Register cloning is a flow stage but the clock tree does not yet read its
+  output, so no routed run has the clones.
+- Gate-level simulation, equivalence, crossings and every layout check of the
+  sign-off have not run, because there is no routed database yet.
+- Mutant survivors that the ports cannot show under the specification:
+  a counter reset that an enable always overrides, extra prefetch reads that
+  are never used, and a clock-gate test enable that matters only in scan
+  mode.
 - The cell count is well above the plan's 32,000 at every lane count, mainly
   because the kit has no full-adder cell.
 - The noise term counts a user's own data channels as noise, which pulls the
