@@ -25,7 +25,7 @@ lanes L                        2 (parameter ``LANES``, 2 to 5 accepted)
 users                          L, user u is served by lane u
 FIR frame                      24 cycles per chip (12 delays, 2 antennas)
 FIR lag D                      3,700 chips
-solver latency Ls              see `Tap solver`_
+solver latency Ls              234 cycles
 chip buffer                    4,096 chip instants in four 512x64 SRAMs
 tap store                      one 256x48 SRAM, L users x 2 banks x 12 words
 =============================  ==========================================
@@ -276,7 +276,8 @@ Bin unit
     2^(GAIN - 16 - e - p) with rounding half-up for a right shift, and
     saturated to 12 bits (``GAIN`` = 20, a constant of the model and the
     RTL).
-  * W_a is written to X_a(k), so the array holds the weights in natural order.
+  * The inverse transform takes W_a(k) as X_a(k), the weights in natural
+    order.
 
 Inverse transform
   The same five stages run on the weights with the conjugate twiddles
@@ -301,13 +302,55 @@ Tap words
   written, and the user's ``SOLVE_CYCLES`` register takes the measured number
   of cycles from cycle 0 to the cycle of the last write.
 
+Schedule
+  Every solve runs the same schedule, counted from cycle 0. Estimate d is
+  written to X_a(d) in cycle d, which also clears X_a(d + 16). Each antenna
+  has one butterfly, which reads one pair per cycle and writes its results
+  three cycles later. The forward transform reads in cycles 16 to 95, stage by
+  stage and in increasing a. The bin unit reads one bin per cycle in cycles
+  99 to 130 and writes each weight eight cycles after reading it. The inverse
+  transform reads in cycles 139 to 218. Tap j is read in cycle 222 + j and
+  written to the tap store in cycle 223 + j, so the last word is written in
+  cycle Ls = 234 and ``SOLVE_CYCLES`` always reads 234. A first estimate that
+  arrives while a solve runs is ignored.
+
+  Each array is split into two banks by the parity of the index, so that the
+  two entries of a butterfly always lie in different banks. The bin unit
+  writes each weight back to the register that held its bin, so the inverse
+  transform addresses the array in bit-reversed order and w_a(m) ends in
+  register m. The bin unit reads each bin a second time three cycles later
+  for conj(H_a), taking the bins in an order whose parity alternates so that
+  the two reads of a cycle use different banks. Over all 32,768 mantissas v
+  lies in 65,029 to 66,044 and x1 in 32,768 to 65,532, so the RTL carries
+  v - 2^16 in 10 bits and x1 in 16 bits.
+
 Stage structure
   Every squarer, reciprocal multiplier and butterfly complex multiplier has two
-  register stages, and stage boundaries are placed by delay so that every
-  arithmetic stage holds about 2.5 to 3.5 ns at the slow corner. No stage
-  borrows time from another: the solver has no retiming, latches or useful
-  skew. Pipeline registers of the solver are named ``stage<k>_<what>`` within
-  their unit, so that the slack table can group endpoints by stage.
+  register stages. A multiplier's first stage ends with its Booth partial
+  products reduced to a sum and a carry row, and its second stage adds them.
+  Stage boundaries are placed by delay so that every arithmetic stage has a
+  similar delay after placement, where wires and fan-out weigh most on the
+  stages that read the arrays. No stage borrows time from another: the solver
+  has no retiming, latches or useful skew. Pipeline registers of the solver
+  are named ``stage<k>_<what>`` within their unit, so that the slack table can
+  group endpoints by stage.
+
+  ============ ===== ======================================================
+  unit         stage work
+  ============ ===== ======================================================
+  butterfly    1     array read, rnd(X(a) + X(b), 1), X(a) - X(b), twiddle
+  butterfly    2     both products of each component and 2^10, carry-save
+  butterfly    3     carry-propagate add, shift by 11, saturation
+  bin unit     1     array read, squares of the four components, carry-save
+  bin unit     2     Dn = P + noise, leading-zero count, normalization to m
+  bin unit     3     seed, -m x0 modulo 2^25, carry-save
+  bin unit     4     v - 2^16, x0 v + 2^15 as carry-save, second read of H_a
+  bin unit     5     x1, conj(H_a) Np
+  bin unit     6     the four weight products, carry-save
+  bin unit     7     weight sums, shift by the multiple of 16
+  bin unit     8     remaining shift, rounding, saturation
+  window       1     array read, rnd(w_a, 2), saturation to 10 bits
+  ============ ===== ======================================================
 
 FIR
 ---
