@@ -52,7 +52,8 @@ scale is fixed: see the specification's FIR section for ``FIR_SHIFT``.
 Physical integration
 --------------------
 
-The macro is a rectangle of 1.4:1 with its pins on three sides: ``chip_*`` on
+The macro is a rectangle of 2,079.84 x 1,485.54 um (1.4:1), fixed at RTL
+freeze, with its pins on three sides: ``chip_*`` on
 the west, ``eq_*`` on the east, and the register port, clocks, resets and scan
 on the north. It uses Metal1 to TopMetal1. TopMetal2 is left free for the
 chip's grid. The block's supply pins are its vertical TopMetal1 straps, which
