@@ -448,6 +448,49 @@ core performs the access again after its reset. A host that drops ``cfg_req``
 before the acknowledge ends the request once the core has answered. No new
 request starts until the host has dropped ``cfg_req``.
 
+Floorplan
+---------
+
+The outline follows from the scan netlist at the first synthesis of the full
+RTL at L = 2: 988,440 um2 of standard cells (synthesis buffers removed, tie
+cells shared) and 671,260 um2 of macros. At 56 % starting utilization the core
+needs 2,963,750 um2. With the die 1.4 times as wide as it is high and the core
+36 sites (17.28 um) and 5 rows (18.90 um) inside the die edge on each side,
+the die is 2,079.84 x 1,485.54 um (383 rows), with a core of
+2,045.28 x 1,447.74 um. It is fixed from RTL freeze on and does not grow.
+
+==================== ============================ ==========================================
+object               place                        reason
+==================== ============================ ==========================================
+chip buffer banks    0 and 1 on the south core    all four pin edges face the logic band
+0, 1                 edge, mirrored (MX), flush   between the strips, 1,065 um high
+                     with the corners
+chip buffer banks    2 and 3 on the north core
+2, 3                 edge (R0), flush with the
+                     corners
+tap store            east core edge, centred in   next to the FIR lanes and the eq_* pins
+                     the band (R0), pins south
+chip_* pins          west edge                    the writer and input registers sit there
+eq_* pins            east edge, above and below   the output registers sit beside the lanes
+                     the tap store
+register port,       north edge, in the 476 um    the register file and scheduler lie under
+clocks, resets,      gap between banks 2 and 3,   the gap; clk_core enters at its middle
+scan                 clk_core in the middle
+==================== ============================ ==========================================
+
+Each macro has a hard keep-out of 10 um on its exposed sides and 4 um in front
+of its pin edge. Beyond that, a strip 30 um deep along the pin edge is held at
+50 % cell density, so that the capture flip-flops sit at the pins and the two
+hold delay cells that every driven macro input needs still find room. The
+flip-flops fed straight from a macro output are placed in the two rows in
+front of its pins. Signals route on Metal2 to TopMetal1.
+
+The supply grid has Metal1 rails under every row, vertical TopMetal1 straps of
+2.2 um at a 75.6 um pitch, which are the block's supply pins, and horizontal
+Metal5 straps of 2.2 um at a 22.68 um pitch over the SRAMs, which cross their
+Metal4 supply pins (VDD!, VDDARRAY!, VSS!). TopMetal2 is left to the chip's
+grid, which feeds the block where its straps cross the TopMetal1 straps.
+
 Clocks, resets and test
 -----------------------
 
