@@ -265,7 +265,7 @@ Forward transform
 Bin unit
   For k = 0 to 31, with H_a = X_a(bitrev5(k)):
 
-  * P = |H_0|^2 + |H_1|^2 (25 bits) and Dn = P + noise (26 bits, at least 1).
+  * P = ``|H_0|^2 + |H_1|^2`` (25 bits) and Dn = P + noise (26 bits, at least 1).
   * Normalization: p is the position of the leading one of Dn, and
     m = Dn << (15 - p) if p <= 15, else Dn >> (p - 15) (truncated), so
     2^15 <= m < 2^16.
@@ -402,7 +402,7 @@ Choice of D
 Choice of GAIN and FIR_SHIFT
   In accumulator units the weight of bin k is
 
-    W_a(k) = 32 Np 2^GAIN conj(A_a(k)) / (|A_0(k)|^2 + |A_1(k)|^2 + 2^(10 + 2e) noise)
+    ``W_a(k) = 32 Np 2^GAIN conj(A_a(k)) / (|A_0(k)|^2 + |A_1(k)|^2 + 2^(10 + 2e) noise)``
 
   where A_a is the unscaled 32-point transform of acc_a. The block exponent
   cancels, and so does the factor 256 Np that acc carries. Where the 12 taps
