@@ -1,4 +1,12 @@
 Tamarack-EQ runs
+================
+
+Every run that decided something, in order. Figures are from the run's own
+reports. Slack is setup at the slow corner (slow_1p08V_125C) and hold before
+the clock tree, both with placement parasitics, 5 % OCV and the SDC's
+uncertainty. No run had a clock tree, routing or DRC yet, so those columns
+read n/a.
+
 ===  ========================  =  ================  ========  ====  ========  ========  ===  ===================================
 run  RTL                       L  stage reached     WNS (ns)  TNS   hold WNS  overflow  DRC  area
 ===  ========================  =  ================  ========  ====  ========  ========  ===  ===================================
