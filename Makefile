@@ -106,7 +106,7 @@ $(BUILD)/6_clone.odb: $(BUILD)/clone.md5
 # CLOCK TREE AND ROUTING
 BACKEND_COMMON := $(FLOW_COMMON) flow/stage_report.tcl
 
-$(BUILD)/cts.md5: $(BUILD)/6_detail_place.odb flow/clock_tree.tcl $(BACKEND_COMMON) $(SDC_FILES) FORCE
+$(BUILD)/cts.md5: $(BUILD)/6_clone.odb flow/clock_tree.tcl $(BACKEND_COMMON) $(SDC_FILES) FORCE
 	$(stamp)
 $(BUILD)/7_clock_tree.odb: $(BUILD)/cts.md5
 	$(call run,$(OPENROAD) -no_init -exit flow/clock_tree.tcl,$(LOGS)/7_clock_tree.log)
