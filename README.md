@@ -11,8 +11,9 @@ the chip buffer, one 256x48 for the taps) and a 50 MHz register port.
 ![placed layout, run P3](runs/layout_small.png)
 
 The design is **not signed off**. It is placed on its fixed outline with setup
-met at the slow corner; clock tree, routing, GDS and the full sign-off run are
-the next work.
+met at the slow corner, and has been taken through register cloning, the clock
+tree and global routing (run P4). Detailed routing, GDS and the full sign-off
+run are the next work.
 
 ## Targets and results
 
@@ -22,7 +23,8 @@ placement parasitics, not extracted ones.
 | target | required | measured | source |
 |---|---|---|---|
 | clk_core setup, slow corner, 5 % OCV, 250 ps uncertainty | slack >= 0 | +0.776 ns, TNS 0 (placed) | run P3, 0e9e403 |
-| hold at slow and fast, 50 ps | slack >= 0 | -0.572 / -0.240 ns before the clock tree | run P3 |
+| hold at slow and fast, 50 ps | slack >= 0 | +0.310 / +0.101 ns after the tree, SRAM inputs included (global route) | run P4 |
+| clk_core setup after global route | slack >= 0 | -0.019 ns on one solver endpoint, TNS -0.02 ns | run P4 |
 | clk_cfg 50 MHz, shift 25 MHz | slack >= 0 | constrained in both SDCs; flow check passes, slack not yet reported per mode | run P3 |
 | outline | 1.4:1, fixed | 2,079.84 x 1,485.54 um (1.4001) | run P3 |
 | starting utilization | 56 % | 55.88 % | run P3 |
@@ -33,7 +35,7 @@ placement parasitics, not extracted ones.
 | solver stage balance | every stage within 1.5 ns of the worst | spread 0.775 ns (placed) | run P3 |
 | throughput | 3.84 Mcps per lane | 7.68 Mcps over 2 lanes | bench, 3f26c9a |
 | lane count | 2 to 5, nearest 32,000 logic cells | L = 2 (every L is above 32,000) | specification, Lane count |
-| register cloning record | before and after table | stage written (`make clone`), tried on P2: 40 registers cloned, worst cloned cone 0.872 to 1.365 ns; not yet on the clock tree's input | open |
+| register cloning record | before and after table | 40 registers cloned, worst cloned cone 0.911 to 1.149 ns (`reports/6_clone_registers.txt`) | run P4 |
 | bench quality | mutants 26 of 30 and 14 of 20, coverage 90 % | 27 of 30 and 17 of 20; coverage passes | CI of 0e9e403 |
 
 ## Closed and open
@@ -51,9 +53,9 @@ Closed:
   floorplan checks, and the scan shift and four-state reset checks.
 
 Open (also in `signoff/pending` once the full sign-off has run):
-- Clock tree, hold repair, routing, antennas, fill, GDS and hand-off views.
-- Register cloning is a flow stage but the clock tree does not yet read its
-  output, so no routed run has the clones.
+- Detailed routing, fill, GDS and the hand-off views of the two-lane design;
+  the stages exist and a trial on a four-lane snapshot routed with no router
+  marker.
 - Gate-level simulation, equivalence, crossings and every layout check of the
   sign-off have not run, because there is no routed database yet.
 - Mutant survivors that the ports cannot show under the specification:
