@@ -54,5 +54,11 @@ normalization stage. The solver's stage spread on the global-routed
 database, still with placement parasitics, is 0.645 ns (worst 0.886 ns,
 best 1.531 ns).
 
-Not checked in this run: detailed routing results, extracted timing, DRC,
-LVS, IR drop and the sign-off command.
+Detailed routing (8 threads) was started on this database. Its violation
+count fell from 13,045 in the first pass to 163, 121, 112, 104, 88, 41, 30,
+22, 20 and 11 over the following iterations; at iteration 15, 50 minutes in,
+11 router violations were left when the session ended, so no routed database,
+extracted timing or DRC count of the two-lane design is recorded here.
+
+Not checked in this run: extracted timing, DRC, LVS, IR drop and the sign-off
+command.
