@@ -26,8 +26,8 @@ export REPORT_DIR := $(REPORTS)
 export SDC_FILE := $(FUNC_SDC)
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan scan pdn place detail clone cts groute droute fill final gds timing cells solver-slack \
-  check-floorplan check-flow ci-flow image final-image clean-flow FORCE
+.PHONY: synth floorplan scan pdn place detail clone cts groute droute repair fill final gds timing cells solver-slack \
+  check-floorplan check-flow ci-flow views image final-image clean-flow utilization FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -40,7 +40,8 @@ clone: $(BUILD)/6_clone.odb
 cts: $(BUILD)/7_clock_tree.odb
 groute: $(BUILD)/8_global_route.odb
 droute: $(BUILD)/9_detail_route.odb
-fill: $(BUILD)/10_fill.odb
+repair: $(BUILD)/10_route_repair.odb
+fill: $(BUILD)/11_fill.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 timing: $(REPORTS)/6_detail_place_timing.txt
@@ -62,12 +63,12 @@ run = $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 $(BUILD)/synth.md5: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl FORCE
 	$(stamp)
 $(BUILD)/1_synth.v: $(BUILD)/synth.md5
-	$(call run,$(YOSYS) -m slang -c flow/synth.tcl,$(LOGS)/1_synth.log)
+	$(call run,$(YOSYS) -c flow/synth.tcl,$(LOGS)/1_synth.log)
 
 $(BUILD)/cells.md5: $(DESIGN_JSON) $(RTL_FILES) flow/module_cells.tcl FORCE
 	$(stamp)
 $(REPORTS)/module_cells.txt: $(BUILD)/cells.md5
-	$(call run,$(YOSYS) -m slang -c flow/module_cells.tcl,$(LOGS)/module_cells.log)
+	$(call run,$(YOSYS) -c flow/module_cells.tcl,$(LOGS)/module_cells.log)
 
 # FLOORPLAN, SCAN AND POWER GRID
 $(BUILD)/floorplan.md5: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) FORCE
@@ -121,15 +122,21 @@ $(BUILD)/droute.md5: $(BUILD)/8_global_route.odb flow/detail_route.tcl $(BACKEND
 $(BUILD)/9_detail_route.odb: $(BUILD)/droute.md5
 	$(call run,$(OPENROAD) -no_init -exit flow/detail_route.tcl,$(LOGS)/9_detail_route.log)
 
-$(BUILD)/fill.md5: $(BUILD)/9_detail_route.odb flow/fill.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/repair.md5: $(BUILD)/9_detail_route.odb flow/route_repair.tcl $(BACKEND_COMMON) $(SDC_FILES) FORCE
 	$(stamp)
-$(BUILD)/10_fill.odb: $(BUILD)/fill.md5
-	$(call run,$(OPENROAD) -no_init -exit flow/fill.tcl,$(LOGS)/10_fill.log)
+$(BUILD)/10_route_repair.odb: $(BUILD)/repair.md5
+	REPAIR_INPUT=9_detail_route REPAIR_OUTPUT=10_route_repair \
+	  $(call run,$(OPENROAD) -no_init -exit flow/route_repair.tcl,$(LOGS)/10_route_repair.log)
+
+$(BUILD)/fill.md5: $(BUILD)/10_route_repair.odb flow/fill.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(BUILD)/11_fill.odb: $(BUILD)/fill.md5
+	$(call run,$(OPENROAD) -no_init -exit flow/fill.tcl,$(LOGS)/11_fill.log)
 
 # FINAL VIEWS
 # The database, DEF, netlist and SPEF come from one session. The GDS merges
 # the kit's cell and SRAM layouts into the DEF.
-$(BUILD)/final.md5: $(BUILD)/10_fill.odb flow/final.tcl $(BACKEND_COMMON) $(SDC_FILES) FORCE
+$(BUILD)/final.md5: $(BUILD)/11_fill.odb flow/final.tcl $(BACKEND_COMMON) $(SDC_FILES) FORCE
 	$(stamp)
 $(BUILD)/final.odb: $(BUILD)/final.md5
 	$(call run,$(OPENROAD) -no_init -exit flow/final.tcl,$(LOGS)/final.log)
@@ -146,14 +153,39 @@ $(BUILD)/final.gds: $(BUILD)/gds.md5
 	  -rd output_file=$@ -rd lef_files="$(LEF_FILES)" -rd gds_files="$(GDS_FILES)" \
 	  -rd map_file=$(abspath $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map),$(LOGS)/final_gds.log)
 
+# HAND-OFF VIEWS
+# Each timing model is written in a session of its own with one corner loaded,
+# because with both corners loaded the fast model gets the slow corner's
+# clock-to-output. The LEF and the functional SDC come with the slow model.
+VIEW_DIR := $(BUILD)/views
+VIEW_INPUTS := $(BUILD)/final.odb flow/views.tcl flow/settings.tcl $(SDC_FILES)
+views: $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/$(TOP)_fast.lib $(VIEW_DIR)/$(TOP)_shift.sdc
+
+$(VIEW_DIR)/$(TOP)_slow.lib: $(VIEW_INPUTS)
+	VIEW_CORNER=slow VIEWS="lib lef sdc" SDC_FILE=$(FUNC_SDC) \
+	  $(call run,$(OPENROAD) -no_init -exit flow/views.tcl,$(LOGS)/views_slow.log)
+$(VIEW_DIR)/$(TOP)_fast.lib: $(VIEW_INPUTS)
+	VIEW_CORNER=fast VIEWS=lib SDC_FILE=$(FUNC_SDC) \
+	  $(call run,$(OPENROAD) -no_init -exit flow/views.tcl,$(LOGS)/views_fast.log)
+$(VIEW_DIR)/$(TOP)_shift.sdc: $(VIEW_INPUTS)
+	VIEW_CORNER=slow VIEWS=sdc SDC_FILE=$(SHIFT_SDC) \
+	  $(call run,$(OPENROAD) -no_init -exit flow/views.tcl,$(LOGS)/views_shift.log)
+
 # REPORTS
 $(REPORTS)/%_timing.txt: $(BUILD)/%.odb flow/report_timing.tcl $(FLOW_COMMON) $(SDC_FILES)
 	STAGE=$* $(call run,$(OPENROAD) -no_init -exit flow/report_timing.tcl,$(LOGS)/$*_timing.log)
 	@head -5 $@
 
-solver-slack: $(BUILD)/6_detail_place.odb
-	STAGE=6_detail_place $(call run,$(OPENROAD) -no_init -exit flow/solver_slack.tcl,$(LOGS)/solver_slack.log)
-	@cat $(REPORTS)/6_detail_place_solver_slack.txt
+SOLVER_STAGE ?= final
+solver-slack: $(BUILD)/$(SOLVER_STAGE).odb
+	STAGE=$(SOLVER_STAGE) $(OPENROAD) -no_init -exit flow/solver_slack.tcl > $(LOGS)/$(SOLVER_STAGE)_solver_slack.log 2>&1; \
+	  status=$$?; cat $(REPORTS)/$(SOLVER_STAGE)_solver_slack.txt; tail -3 $(LOGS)/$(SOLVER_STAGE)_solver_slack.log; exit $$status
+
+# Utilization at the start is the floorplan check's, at the end the final
+# stage report's.
+utilization: $(BUILD)/final.odb
+	@grep -h 'utilization at start' $(LOGS)/check_floorplan.log
+	@grep -h '^cell area' $(REPORTS)/final_report.txt | sed 's/^/final /'
 
 image: $(BUILD)/6_detail_place.odb
 	STAGE=6_detail_place QT_QPA_PLATFORM=offscreen $(call run,$(OPENROAD) -no_init -exit flow/save_image.tcl,$(LOGS)/image.log)
@@ -166,8 +198,9 @@ final-image: $(BUILD)/final.odb
 # floorplan and scan targets. The flow check fails on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an
 # unconnected supply pin.
-check-floorplan: $(BUILD)/5_global_place.odb
-	STAGE=5_global_place $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+FLOORPLAN_STAGE ?= 5_global_place
+check-floorplan: $(BUILD)/$(FLOORPLAN_STAGE).odb
+	STAGE=$(FLOORPLAN_STAGE) $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	  grep -E '^(FAIL| +|PASS|NOTE|Error)' $(LOGS)/check_floorplan.log || true
 	@grep -q '^FLOORPLAN PASS' $(LOGS)/check_floorplan.log
 
@@ -211,7 +244,7 @@ NETLIST ?= $(BUILD)/final.v
 SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
 RESET_NETLIST ?=
 
-.PHONY: scan-check reset-check
+.PHONY: scan-check reset-check signoff
 
 scan-check:
 	$(PYTHON) tests/scan/scan_check.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) --top $(TOP) \
@@ -220,3 +253,18 @@ scan-check:
 reset-check:
 	$(PYTHON) tests/reset_x/reset_x_check.py --design $(DESIGN_JSON) --top $(TOP) --work build/reset_check \
 	  $(if $(RESET_NETLIST),--netlist $(RESET_NETLIST))
+
+# FULL SIGN-OFF
+# Everything from a clean checkout to GDS, then the command and the project's
+# own scripts on the final layout. Every check runs, and the target fails if
+# any of them failed or the verdict is other than SIGNOFF PASS.
+signoff: gds views
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_OUT)/full.log; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/full.log || status=1; \
+	$(MAKE) --no-print-directory scan-check NETLIST=$(BUILD)/final.v SCAN_CHAINS=$(BUILD)/6_clone_scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory solver-slack SOLVER_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory utilization || status=1; \
+	exit $$status

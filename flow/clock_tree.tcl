@@ -7,6 +7,13 @@ read_db $result_dir/6_clone.odb
 read_constraints
 set_dont_use $dont_use_cells
 
+# PORT BUFFERS
+# Every data port gets a buffer of its own. scan_mode is held by case
+# analysis, which buffer_ports skips, so that is lifted while the buffers go
+# in. The SDC is read again after the tree.
+unset_case_analysis [get_ports scan_mode]
+buffer_ports -inputs -outputs
+
 # SRAM CLOCK PINS
 # The tree builder puts the SRAMs on its macro tree beside the clock gates and
 # balanced them 0.9 ns later than their capture registers, which the read path

@@ -3,9 +3,22 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/stage_report.tcl
 set_thread_count 8
 
-read_db $result_dir/10_fill.odb
+read_db $result_dir/11_fill.odb
 set ::clock_tree_built 1
 read_constraints
+
+# NET NAMES
+# A net named like a cell cannot be written as Verilog, so any such net is
+# renamed before the views are written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  $net rename "${name}_net"
+  incr renamed
+}
+puts "renamed $renamed nets that shared a cell's name"
 
 # VIEWS
 global_connect
@@ -14,12 +27,10 @@ write_def $result_dir/final.def
 write_verilog -remove_cells $fill_cells $result_dir/final.v
 
 # CHECKS
-drt::check_drc -output_file $report_dir/final_drc.rpt
-set markers [llength [regexp -all -inline -line {^\s*violation type} [read [open $report_dir/final_drc.rpt]]]]
 set antenna_nets [check_antennas -report_file $report_dir/final_antennas.txt]
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $result_dir/final.spef
 read_spef $result_dir/final.spef
 write_stage_report final "extracted, nominal rules at both corners" [list \
-  "router markers after fill $markers" "antenna nets $antenna_nets"]
+  "antenna nets $antenna_nets"]

@@ -30,7 +30,7 @@ proc split_tie {master_name pin_name} {
     for {set first 0} {$first < [llength $loads]} {incr first 8} {
       set name [format "%s_%d" [$inst getName] [expr {$first / 8}]]
       set tie [odb::dbInst_create $block $master $name]
-      set tie_net [odb::dbNet_create $block $name]
+      set tie_net [odb::dbNet_create $block ${name}_net]
       [$tie findITerm $pin_name] connect $tie_net
       foreach load [lrange $loads $first [expr {$first + 7}]] {
         set iterm [lindex $load 1]

@@ -18,6 +18,38 @@ dict for {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# MACROS
+# Signals cross an SRAM on TopMetal1 alone. With only its abstract to go by,
+# the detailed router ran about 100 nets that cross the tap store down to
+# Metal4 and Metal5 inside it, and left 90 to 140 shorts and spacing markers
+# there. Blocking every layer instead sent nets between the two sides of the
+# tap store round its west end, up to 0.22 pF, which the placement estimates
+# of the repair steps do not see. So Metal2 to Metal4 are blocked over every
+# SRAM apart from a strip along the pin edge, and Metal5 over the whole SRAM,
+# for both routers until the last routing stage has finished.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set strip [expr {round($macro_pin_strip * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set y1 [$box yMin]
+  set y2 [$box yMax]
+  lassign [[$inst findITerm A_CLK] getAvgXY] -> pin_x pin_y
+  if {$pin_y - $y1 < $y2 - $pin_y} {
+    incr y1 $strip
+  } else {
+    incr y2 -$strip
+  }
+  foreach layer $macro_blocked_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $y1 [$box xMax] $y2
+  }
+  foreach layer $macro_covered_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 # GLOBAL ROUTE
 # The total overflow is read from the router's own report. On overflow the
 # database is written before the run stops, so that the congestion map can be
@@ -46,11 +78,19 @@ repair_antennas $diode_cell -iterations 5 -ratio_margin 20
 
 # REPAIR
 # Slew and hold are repaired once more on the global route's wires, after the
-# antenna repair has changed them. The long write data nets to the SRAMs come
-# out near the 0.6 ns slew limit of their pins. Setup reads about 0.6 ns too
+# antenna repair has changed them. This is the last slew repair, because
+# buffers that repair adds on a routed layout get no wires until they are
+# routed, and a second repair there doubled the worst slew. Detailed routes
+# came out up to 13 % over the slew that the global routes gave (SRAM write
+# data, and nets that go round the tap store), and sign-off reads maximum RC,
+# 12 % over nominal, so the margins are wide. Setup reads about 0.6 ns too
 # pessimistic here and is left to the margin that the clock tree stage kept.
+# scan_mode is held by case analysis, under which repair leaves its net
+# alone, yet its port buffer drives every clock gate and reset select.
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement

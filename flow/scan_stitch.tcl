@@ -208,9 +208,10 @@ foreach members $chains {
   $scan_out disconnect
   $scan_out connect $previous
   # A shared tie net keeps its other loads and must give up the port's name,
-  # or the written netlist drives scan_out from two places.
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-    set loads 0
+  # or the written netlist drives scan_out from two places. Tied outputs such
+  # as unused read data bits count as its loads too.
+  if {$old ne "NULL"} {
+    set loads [llength [$old getBTerms]]
     foreach iterm [$old getITerms] {
       if {[$iterm isInputSignal]} { incr loads }
     }

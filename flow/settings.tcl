@@ -43,7 +43,10 @@ set slew_margin 20                    ;# percent, the SRAM inputs allow 0.6 ns
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
-set macro_blocked_layers {Metal2 Metal3 Metal4}  ;# no signal wire over an SRAM on these
+set macro_blocked_layers {Metal2 Metal3 Metal4}  ;# over an SRAM but for its pin edge
+set macro_covered_layers {Metal5}     ;# over the whole SRAM, so signals cross on TopMetal1
 set macro_pin_strip 10.0              ;# um along the pin edge left open
+set route_slew_margin 40              ;# percent, repair on global routes
+set route_cap_margin 30               ;# percent, covers the 12 % of maximum RC
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -2,8 +2,19 @@ source [file dirname [info script]]/common.tcl
 
 set stage $::env(STAGE)
 read_db $result_dir/$stage.odb
-read_constraints 1
-estimate_parasitics -placement
+
+# A routed stage is read with its tree and its extraction.
+set spef $result_dir/$stage.spef
+if {[file exists $spef]} {
+  set ::clock_tree_built 1
+  read_constraints 1
+  read_spef $spef
+  set parasitics "extracted parasitics of $stage"
+} else {
+  read_constraints 1
+  estimate_parasitics -placement
+  set parasitics "placement parasitics of $stage"
+}
 
 # STAGE REGISTERS
 # Solver pipeline registers are named stage<k>_<what> within their unit, so
@@ -40,5 +51,10 @@ set spread [expr {[tcl::mathfunc::max {*}$slacks] - [tcl::mathfunc::min {*}$slac
 puts $report ""
 puts $report [format "worst stage %.3f ns, best stage %.3f ns, spread %.3f ns (target at most 1.5 ns): %s" \
   [tcl::mathfunc::min {*}$slacks] [tcl::mathfunc::max {*}$slacks] $spread [expr {$spread <= 1.5 ? "met" : "missed"}]]
-puts $report "Setup slack at slow_1p08V_125C, [llength $slacks] stages, placement parasitics of $stage."
+puts $report "Setup slack at slow_1p08V_125C, [llength $slacks] stages, $parasitics."
 close $report
+
+if {$spread > 1.5} {
+  puts "solver stage spread [format %.3f $spread] ns is over 1.5 ns"
+  exit 1
+}
