@@ -122,10 +122,18 @@ $(BUILD)/droute.md5: $(BUILD)/8_global_route.odb flow/detail_route.tcl $(BACKEND
 $(BUILD)/9_detail_route.odb: $(BUILD)/droute.md5
 	$(call run,$(OPENROAD) -no_init -exit flow/detail_route.tcl,$(LOGS)/9_detail_route.log)
 
+# Route repair runs twice. The second round takes the few nets that the
+# first round's hold buffers and reroutes brought back near a limit.
 $(BUILD)/repair.md5: $(BUILD)/9_detail_route.odb flow/route_repair.tcl $(BACKEND_COMMON) $(SDC_FILES) FORCE
 	$(stamp)
-$(BUILD)/10_route_repair.odb: $(BUILD)/repair.md5
-	REPAIR_INPUT=9_detail_route REPAIR_OUTPUT=10_route_repair \
+$(BUILD)/10_route_repair_1.odb: $(BUILD)/repair.md5
+	REPAIR_INPUT=9_detail_route REPAIR_OUTPUT=10_route_repair_1 \
+	  $(call run,$(OPENROAD) -no_init -exit flow/route_repair.tcl,$(LOGS)/10_route_repair_1.log)
+
+$(BUILD)/repair_2.md5: $(BUILD)/10_route_repair_1.odb flow/route_repair.tcl $(BACKEND_COMMON) $(SDC_FILES) FORCE
+	$(stamp)
+$(BUILD)/10_route_repair.odb: $(BUILD)/repair_2.md5
+	REPAIR_INPUT=10_route_repair_1 REPAIR_OUTPUT=10_route_repair \
 	  $(call run,$(OPENROAD) -no_init -exit flow/route_repair.tcl,$(LOGS)/10_route_repair.log)
 
 $(BUILD)/fill.md5: $(BUILD)/10_route_repair.odb flow/fill.tcl $(FLOW_COMMON) FORCE

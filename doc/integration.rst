@@ -58,3 +58,14 @@ the west, ``eq_*`` on the east, and the register port, clocks, resets and scan
 on the north. It uses Metal1 to TopMetal1. TopMetal2 is left free for the
 chip's grid. The block's supply pins are its vertical TopMetal1 straps, which
 the chip's TopMetal2 straps must cross and connect to by vias.
+
+The block's static IR drop is judged with the chip's straps at this pitch,
+which the chip grid must meet or exceed:
+
+- TopMetal2 straps run east-west, one VDD and one VSS every 200 um.
+- VDD straps lie at y = 100 + 200k um and VSS straps at y = 200 + 200k um
+  (k = 0 to 6) from the macro's south edge.
+- Each chip strap joins every block strap of its net that it crosses.
+
+The block's own TopMetal1 straps stand in pairs every 75.6 um, VSS at
+x = 30.88 um and VDD at x = 68.68 um for the first pair, both 2.2 um wide.

@@ -120,8 +120,47 @@ foreach sram $srams {
   $buffer setLocation {*}[$leaf getLocation]
   $buffer setPlacementStatus PLACED
 }
-global_connect
+
+# SINKS ON TRUNK NETS
+# The tap store covers the spot where the tree builder wants the branch
+# buffers of the south-east quadrant. They end up north of it and drive leaf
+# buffers up to 600 um away, and a few registers that the builder left on
+# such a net saw 0.31 ns of slew at the typical corner against sign-off's
+# 150 ps at register clock pins. Registers far from the driver of a net that
+# also feeds clock buffers get a buffer of their own beside them. Buffering
+# every long clock wire instead met the slew but moved latencies by up to
+# 0.5 ns and cost 0.55 ns of setup after routing.
 estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$cts_sink_reach * $dbu}]
+set sink_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [lsearch -inline -all -not [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : ""} }] ""]
+  if {![llength $driver]} continue
+  lassign [[lindex $driver 0] getAvgXY] -> driver_x driver_y
+  set feeds_buffers 0
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set feeds_buffers 1
+      continue
+    }
+    lassign [$iterm getAvgXY] -> x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { lappend far [list $x $y $iterm] }
+  }
+  if {!$feeds_buffers || ![llength $far]} continue
+  set x [expr {[tcl::mathop::+ {*}[lmap item $far { lindex $item 0 }]] / [llength $far] / double($dbu)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $far { lindex $item 1 }]] / [llength $far] / double($dbu)}]
+  set name clkbuf_sink_$sink_buffers
+  insert_buffer -buffer_cell $cts_sink_buffer -load_pins [get_pins [lmap item $far { [lindex $item 2] getName }]] \
+    -location [list $x $y] -buffer_name $name -net_name clknet_sink_$sink_buffers
+  [[lindex $far 0 2] getNet] setSigType CLOCK
+  incr sink_buffers
+}
+puts "buffered far registers on $sink_buffers trunk nets"
+global_connect
 detailed_placement
 
 # PORT BUDGETS

@@ -402,6 +402,12 @@ proc nearest_leaf {pin net point} {
 # copy drives its group through leaf buffers instead, each in the middle of
 # at most clone_leaf_fanout loads.
 set clone_leaf_fanout 8
+
+# A new net is named after its buffer, without the register names' '$',
+# which the timer's SPEF reader does not resolve in a coupling node.
+proc net_name {name} {
+  return "[string map {$ _} $name]_net"
+}
 set clone_leaf_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 set clone_data_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 
@@ -440,7 +446,7 @@ dict for {inst plan} $plans {
 
   set data_name "[$inst getName]_data"
   set data_buffer [odb::dbInst_create $block $clone_data_buffer $data_name]
-  set data_net [odb::dbNet_create $block $data_name]
+  set data_net [odb::dbNet_create $block [net_name $data_name]]
   [buffer_input $data_buffer] connect [[$inst findITerm D] getNet]
   [buffer_output $data_buffer] connect $data_net
   place_at $data_buffer [load_point $inst]
@@ -449,7 +455,7 @@ dict for {inst plan} $plans {
   set copies_list [list $inst]
   for {set number 1} {$number < [llength $spots]} {incr number} {
     set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone$number"]
-    [$clone findITerm Q] connect [odb::dbNet_create $block "[$q_net getName]_clone$number"]
+    [$clone findITerm Q] connect [odb::dbNet_create $block [string map {$ _} "[$q_net getName]_clone$number"]]
     lappend copies_list $clone
     incr clone_count
   }
@@ -484,7 +490,7 @@ dict for {inst plan} $plans {
     foreach leaf [halve $group [expr {([llength $group] + $clone_leaf_fanout - 1) / $clone_leaf_fanout}]] {
       set name "[$copy getName]_leaf$leaf_index"
       set buffer [odb::dbInst_create $block $clone_leaf_buffer $name]
-      set leaf_net [odb::dbNet_create $block $name]
+      set leaf_net [odb::dbNet_create $block [net_name $name]]
       [buffer_input $buffer] connect $net
       [buffer_output $buffer] connect $leaf_net
       foreach item $leaf { [lindex $item 0] connect $leaf_net }

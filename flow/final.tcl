@@ -8,17 +8,21 @@ set ::clock_tree_built 1
 read_constraints
 
 # NET NAMES
-# A net named like a cell cannot be written as Verilog, so any such net is
-# renamed before the views are written.
+# A net named like a cell cannot be written as Verilog, and a '$' in a net
+# name is not resolved in the SPEF's coupling nodes, so such nets are renamed
+# before the views are written.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} continue
-  $net rename "${name}_net"
+  set new_name [string map {$ _} $name]
+  if {[$block findInst $name] ne "NULL"} { append new_name _net }
+  if {$new_name eq $name} continue
+  if {[$block findNet $new_name] ne "NULL"} { error "net $name cannot be renamed to $new_name, which exists" }
+  $net rename $new_name
   incr renamed
 }
-puts "renamed $renamed nets that shared a cell's name"
+puts "renamed $renamed nets"
 
 # VIEWS
 global_connect

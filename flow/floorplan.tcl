@@ -14,7 +14,10 @@ remove_buffers
 # Synthesis leaves one tie cell for each constant. Every flip-flop of the kit
 # has a reset pin, so each register without a reset hangs on the high tie.
 # The loads are shared out in groups of eight, the Liberty fanout limit, in
-# name order so that the bits of one register share a tie.
+# name order so that the bits of one register share a tie. An SRAM's tied
+# pins spread along its whole edge, and a shared tie gave them 0.71 ns of
+# slew against the 0.38 ns limit at the fast corner, so each SRAM pin gets a
+# tie of its own.
 proc split_tie {master_name pin_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -22,18 +25,29 @@ proc split_tie {master_name pin_name} {
     if {[$inst getMaster] ne $master} continue
     set net [[$inst findITerm $pin_name] getNet]
     if {$net eq "NULL"} continue
+    set groups {}
     set loads {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads [list [[$iterm getInst] getName] $iterm] }
+      if {![$iterm isInputSignal]} continue
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend groups [list $iterm]
+      } else {
+        lappend loads [list [[$iterm getInst] getName] $iterm]
+      }
     }
     set loads [lsort -index 0 $loads]
     for {set first 0} {$first < [llength $loads]} {incr first 8} {
-      set name [format "%s_%d" [$inst getName] [expr {$first / 8}]]
+      set group {}
+      foreach load [lrange $loads $first [expr {$first + 7}]] { lappend group [lindex $load 1] }
+      lappend groups $group
+    }
+    set index 0
+    foreach group $groups {
+      set name [format "%s_%d" [$inst getName] [incr index]]
       set tie [odb::dbInst_create $block $master $name]
       set tie_net [odb::dbNet_create $block ${name}_net]
       [$tie findITerm $pin_name] connect $tie_net
-      foreach load [lrange $loads $first [expr {$first + 7}]] {
-        set iterm [lindex $load 1]
+      foreach iterm $group {
         $iterm disconnect
         $iterm connect $tie_net
       }

@@ -11,13 +11,12 @@ read_constraints
 set_dont_use $dont_use_cells
 read_spef $result_dir/$input.spef
 
-# HOLD REPAIR ON THE ROUTED LAYOUT
-# Only hold is repaired here. Slew and capacitance were repaired at global
-# route with margins that cover detailed routing and maximum RC, and a
-# repair_design on the routed layout doubled the worst SRAM input slew,
-# because its new buffers have no parasitics until they are routed. Nets whose
-# pins were added or moved lose their wires, and the router connects them
-# again.
+# REPAIR ON THE ROUTED LAYOUT
+# Hold is repaired here, setup by sizing, and the few nets whose slew the
+# detailed routes raised over the limit. A general repair_design on the
+# routed layout doubled the worst SRAM input slew, because its new buffers
+# have no wires until they are routed and were sized on wrong loads. Nets whose pins were added, moved
+# or resized lose their wires, and the router connects them again.
 proc net_pins {block} {
   set pins {}
   foreach net [$block getNets] {
@@ -25,7 +24,8 @@ proc net_pins {block} {
     set terms {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+      lappend terms [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+        [$inst getLocation] [$inst getOrient]]
     }
     dict set pins [$net getName] [lsort $terms]
   }
@@ -35,6 +35,59 @@ proc net_pins {block} {
 set block [ord::get_db_block]
 set before [net_pins $block]
 global_route -start_incremental
+
+# SLEW ECO
+# A net goes round the tap store or along an SRAM's pin strip when its global
+# route went over it, so its extracted slew can exceed what global route
+# showed (2.82 ns against 2.51 ns on a tap select bit driven by a NAND3,
+# 0.63 ns against 0.595 ns on SRAM write data). Every net whose slew on the
+# extracted layout is within the margin of its limit gets a strong driver: a
+# buffer is upsized, any other driver gets a buffer beside it. The margin
+# covers the 12 % that sign-off's maximum RC adds.
+proc slew_limit {iterm} {
+  global sram_slew_limit cell_slew_limit
+  if {[[[$iterm getInst] getMaster] isBlock]} { return $sram_slew_limit }
+  return $cell_slew_limit
+}
+set eco_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [get_pins [$iterm getName]] slew_max]
+    if {$slew * (1.0 + $eco_slew_margin / 100.0) > [slew_limit $iterm]} {
+      lappend eco_nets $net
+      break
+    }
+  }
+}
+set eco_lines {}
+foreach net $eco_nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master]} {
+    replace_cell [get_cells [$inst getName]] $eco_buffer
+    lappend eco_lines "[$net getName]: $master [$inst getName] upsized to $eco_buffer"
+  } else {
+    lassign [$inst getLocation] x y
+    set index [llength $eco_lines]
+    insert_buffer -buffer_cell $eco_buffer -net [get_nets [$net getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    lappend eco_lines "[$net getName]: $eco_buffer added after $master [$inst getName]"
+  }
+}
+
+# SETUP AND HOLD
+# Setup is repaired by sizing and pin swaps only, which keep every net, with
+# a margin for maximum RC. Hold delay cells go in last.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 set rerouted 0
@@ -69,5 +122,5 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $result_dir/$output.spef
 read_spef $result_dir/$output.spef
 write_stage_report $output "extracted, nominal rules at both corners" [list \
-  "$rerouted nets routed again" \
+  "slew ECO on [llength $eco_lines] nets" {*}$eco_lines "$rerouted nets routed again" \
   "router markers $markers" "antenna nets $antenna_nets"]

@@ -32,6 +32,8 @@ set cts_cluster_diameter 60           ;# um
 set cts_buffer_distance 100           ;# um between trunk buffers
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+set cts_sink_reach 150                ;# um, farthest register on a trunk net
+set cts_sink_buffer sg13g2_buf_8
 
 # REPAIR
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -48,5 +50,10 @@ set macro_covered_layers {Metal5}     ;# over the whole SRAM, so signals cross o
 set macro_pin_strip 10.0              ;# um along the pin edge left open
 set route_slew_margin 40              ;# percent, repair on global routes
 set route_cap_margin 30               ;# percent, covers the 12 % of maximum RC
+set sram_slew_limit 0.5952            ;# ns, SRAM inputs at the slow corner
+set cell_slew_limit 2.507             ;# ns, the cells' default at the slow corner
+set eco_slew_margin 20                ;# percent, slew ECO on the extracted layout
+set eco_setup_margin 0.1              ;# ns, setup sizing on the extracted layout
+set eco_buffer sg13g2_buf_8
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
