@@ -130,10 +130,10 @@ foreach sram $srams {
 # also feeds clock buffers get a buffer of their own beside them. Buffering
 # every long clock wire instead met the slew but moved latencies by up to
 # 0.5 ns and cost 0.55 ns of setup after routing.
-estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$cts_sink_reach * $dbu}]
 set sink_buffers 0
+set far_sinks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [lsearch -inline -all -not [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : ""} }] ""]
@@ -154,12 +154,22 @@ foreach net [$block getNets] {
   set x [expr {[tcl::mathop::+ {*}[lmap item $far { lindex $item 0 }]] / [llength $far] / double($dbu)}]
   set y [expr {[tcl::mathop::+ {*}[lmap item $far { lindex $item 1 }]] / [llength $far] / double($dbu)}]
   set name clkbuf_sink_$sink_buffers
-  insert_buffer -buffer_cell $cts_sink_buffer -load_pins [get_pins [lmap item $far { [lindex $item 2] getName }]] \
-    -location [list $x $y] -buffer_name $name -net_name clknet_sink_$sink_buffers
-  [[lindex $far 0 2] getNet] setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_sink_buffer] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach item $far {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
   incr sink_buffers
+  incr far_sinks [llength $far]
 }
-puts "buffered far registers on $sink_buffers trunk nets"
+puts "buffered $far_sinks far registers on $sink_buffers trunk nets"
 global_connect
 detailed_placement
 
