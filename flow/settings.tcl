@@ -53,7 +53,7 @@ set route_cap_margin 30               ;# percent, covers the 12 % of maximum RC
 set sram_slew_limit 0.5952            ;# ns, SRAM inputs at the slow corner
 set cell_slew_limit 2.507             ;# ns, the cells' default at the slow corner
 set eco_slew_margin 20                ;# percent, slew ECO on the extracted layout
-set eco_setup_margin 0.1              ;# ns, setup sizing on the extracted layout
+set eco_setup_margin 0.35             ;# ns, nominal RC read 0.27 ns above sign-off
 set eco_buffer sg13g2_buf_8
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
