@@ -7,7 +7,19 @@ P1   snapshot before d7eab6e   4  detail placement  +0.064    0.00   -0.417    n
 P2   a66f289, solver of 03:05  2  detail placement  +0.060    0.00   -0.658    n/a       n/a  63,237 cells, 58.0 % of 2080 x 1486
 P3   c1a0d00, flow 0e9e403     2  detail placement  +0.776    0.00   -0.572    n/a       n/a  63,398 cells, 58.0 % of 2080 x 1486
 P4   c1a0d00, flow 0e9e403     2  global route      -0.019    -0.02  +0.310    0         n/a  65,878 cells, 61.0 % of 2080 x 1486
+P5   c1a0d00, before 1f8194e   2  route repair      +0.545    0.00   -0.003    0         0    66,000 cells, 61.1 %
+P6   c1a0d00, flow 1f8194e     2  route repair      +0.513    0.00   +0.038    0         0    66,051 cells, 61.1 %
+P7   c1a0d00, see record       2  sign-off          +0.010    0.00   +0.065    0         0    67,129 cells, 61.5 %
+P8   c1a0d00, flow 9ca4d6d     2  sign-off          +0.133    0.00   +0.044    0         0    67,129 cells, 61.4 %
+P9   c1a0d00, flow 2231a3c     2  sign-off          +0.185    0.00   +0.069    0         0    67,156 cells, 61.4 %
 ===  ========================  =  ================  ========  =====  ========  ========  ===  ===================================
 
+WNS and hold are the flow's extracted figures (nominal RC) up to P6 and the
+sign-off command's (maximum and minimum RC, 5 % OCV) from P7 on. DRC is the
+router's marker count up to P6 and sign-off's DRC count from P7 on.
+
 Records: `p0_p1_first_synthesis_and_placement.rst`, `p2_two_lanes.rst`,
-`p3_setup_margin.rst`, `p4_clone_clock_tree_global_route.rst`. Picture of the latest run: `p3_placement.png`.
+`p3_setup_margin.rst`, `p4_clone_clock_tree_global_route.rst`,
+`p5_detail_route_and_repair.rst`, `p6_p8_routing_and_first_signoff.rst`,
+`p9_signoff.rst`. Pictures: `p3_placement.png` (placed), `layout_small.png`
+(routed, run P9).
