@@ -83,7 +83,8 @@ Plan review
      - medium
      - Hold repaired at both corners; room for delay cells in front of the
        macro pins.
-     - hold reports after the clock tree; sign-off hold
+     - hold reports after the clock tree; sign-off hold of run P9 (+0.069 ns
+       at fast, SRAM inputs included)
    * - 10
      - A single path at delay 14 falls outside the 12-tap window, so the user's
        output is zero.

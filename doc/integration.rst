@@ -69,3 +69,14 @@ which the chip grid must meet or exceed:
 
 The block's own TopMetal1 straps stand in pairs every 75.6 um, VSS at
 x = 30.88 um and VDD at x = 68.68 um for the first pair, both 2.2 um wide.
+
+Views
+-----
+
+The block is handed over as GDS, a LEF abstract, the final Verilog netlist,
+SPEF, an SDC for each mode and a timing model for the slow and the fast
+corner. Each model was written with only its own corner loaded, so the fast
+model carries the fast clock-to-output (``eq_valid`` 1.44 ns against 3.16 ns
+at slow, run P9). The clock ports carry the SDC's input slew but no driving
+cell delay, which the chip's clock tree supplies. The LEF blocks Metal1 to
+TopMetal1 over the whole macro, so chip signals cross it on TopMetal2 only.
