@@ -79,4 +79,5 @@ corner. Each model was written with only its own corner loaded, so the fast
 model carries the fast clock-to-output (``eq_valid`` 1.44 ns against 3.16 ns
 at slow, run P9). The clock ports carry the SDC's input slew but no driving
 cell delay, which the chip's clock tree supplies. The LEF blocks Metal1 to
-TopMetal1 over the whole macro, so chip signals cross it on TopMetal2 only.
+TopMetal1 over the macro apart from the lowest 18.27 um, where the block has
+no metal, so chip signals cross it on TopMetal2.
