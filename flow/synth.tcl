@@ -25,16 +25,38 @@ read_liberty -lib -overwrite $cell_lib {*}$macro_libs
 read_slang --top $top -D SYNTHESIS {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
-# GENERIC SYNTHESIS
-synth -top $top -flatten -booth -noabc -run :fine
-synth -top $top -booth -noabc -run fine:check
-
-# REGISTER NAMES
-# Flip-flops take the name of the register that they drive. No pass before
-# this one may purge, because a purge lets a port or a parent net win the
-# name over the register.
+# REGISTERS AS THE RTL HAS THEM
+# Processes, flattening and arrays become flip-flops the way that a plain
+# reading of the RTL gives them, one generic cell a bit. Each flip-flop
+# takes the name of the register that it drives, before any pass can purge
+# a wire and let a port or a parent net win the name. It then sits in a
+# stand-in cell (flow/register_cells.v) while the logic is optimized: no
+# pass merges equal registers, replaces one by a constant, drops one that
+# the RTL keeps or recodes a state machine, so that the netlist's registers
+# are the RTL's, bit for bit, and its next-state logic can be compared from
+# any start state. Registers that nothing reads are still removed, as in a
+# reading of the RTL.
+yosys proc
+flatten
+opt_expr -keepdc
+opt_clean
+memory_collect
+memory_map
+opt_clean
+simplemap {t:$dff} {t:$adff} {t:$aldff} {t:$dffe} {t:$adffe}
+techmap -map [file dirname [info script]]/register_load.v {t:$_ALDFF_*}
+select -assert-none {t:$_ALDFF_* t:$_DFFE_* t:$_SDFF* t:$_DFFSR_* t:$_DLATCH* t:$_SR_* t:$_DFF_N*}
 splitnets
-yosys rename -wire t:*DFF*
+yosys rename -wire {t:$_DFF_*}
+read_verilog -lib [file dirname [info script]]/register_cells.v
+techmap -map [file dirname [info script]]/register_hold.v {t:$_DFF_*}
+
+# GENERIC SYNTHESIS
+synth -top $top -booth -noabc -run coarse:fine
+synth -top $top -booth -noabc -run fine:check
+techmap -map [file dirname [info script]]/register_release.v {t:teq_hold_*}
+select -assert-none {t:teq_hold_*}
+opt_clean
 
 # MAPPING
 dfflibmap -liberty $cell_lib {*}$dont_use

@@ -71,3 +71,7 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.39
 max = 1.41
+
+[[goal]]
+figure = "die_area_um2"
+max = 3089686                      # 2,079.84 x 1,485.54 um die, fixed at RTL freeze
