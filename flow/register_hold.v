@@ -1,5 +1,4 @@
-// Techmap rules for synthesis: each generic flip-flop into its stand-in
-// cell of flow/register_cells.v. The cell keeps its name.
+// GENERIC FLIP-FLOP TO STAND-IN CELL
 
 module \$_DFF_P_ (input C, input D, output Q);
   teq_hold_dff_p _TECHMAP_REPLACE_ (.C(C), .D(D), .Q(Q));

@@ -1,5 +1,4 @@
-// Techmap rules for synthesis: each stand-in cell of flow/register_cells.v
-// back into its generic flip-flop. The cell keeps its name.
+// STAND-IN CELL TO GENERIC FLIP-FLOP
 
 module teq_hold_dff_p (input C, input D, output Q);
   \$_DFF_P_ _TECHMAP_REPLACE_ (.C(C), .D(D), .Q(Q));

@@ -26,16 +26,10 @@ read_slang --top $top -D SYNTHESIS {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # REGISTERS AS THE RTL HAS THEM
-# Processes, flattening and arrays become flip-flops the way that a plain
-# reading of the RTL gives them, one generic cell a bit. Each flip-flop
-# takes the name of the register that it drives, before any pass can purge
-# a wire and let a port or a parent net win the name. It then sits in a
-# stand-in cell (flow/register_cells.v) while the logic is optimized: no
-# pass merges equal registers, replaces one by a constant, drops one that
-# the RTL keeps or recodes a state machine, so that the netlist's registers
-# are the RTL's, bit for bit, and its next-state logic can be compared from
-# any start state. Registers that nothing reads are still removed, as in a
-# reading of the RTL.
+# Each flip-flop is named after its register before any purge, then held in
+# a stand-in cell while the logic is optimized. Merging equal registers,
+# replacing constant ones or recoding a state machine would leave registers
+# that the sign-off's RTL comparison can't pair from an arbitrary state.
 yosys proc
 flatten
 opt_expr -keepdc
@@ -46,7 +40,6 @@ opt_clean
 simplemap {t:$dff} {t:$adff} {t:$aldff} {t:$dffe} {t:$adffe}
 techmap -map [file dirname [info script]]/register_load.v {t:$_ALDFF_*}
 select -assert-none {t:$_ALDFF_* t:$_DFFE_* t:$_SDFF* t:$_DFFSR_* t:$_DLATCH* t:$_SR_* t:$_DFF_N*}
-splitnets
 yosys rename -wire {t:$_DFF_*}
 read_verilog -lib [file dirname [info script]]/register_cells.v
 techmap -map [file dirname [info script]]/register_hold.v {t:$_DFF_*}
