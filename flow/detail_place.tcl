@@ -15,6 +15,47 @@ detailed_placement
 # tree and routing do not pull them away from the lighter ones.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $placement_setup_margin -verbose
+
+# BUFFER CHAINS
+# Setup repair can string single-load buffers one after another on a side
+# path, 25 in a row on one net of the register-keeping netlist, and routing
+# then makes that path critical. Every run of three or more is removed, and
+# sizing alone repairs what they had covered.
+proc chained_buffers {min_length} {
+  set next_of {}
+  set has_previous {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} { continue }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { continue }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      dict set next_of [$inst getName] [[lindex $loads 0] getName]
+      dict set has_previous [[lindex $loads 0] getName] 1
+    }
+  }
+  set chained {}
+  dict for {name next} $next_of {
+    if {[dict exists $has_previous $name]} { continue }
+    set chain [list $name]
+    while {[dict exists $next_of [lindex $chain end]]} {
+      lappend chain [dict get $next_of [lindex $chain end]]
+    }
+    if {[llength $chain] >= $min_length} { lappend chained {*}$chain }
+  }
+  return $chained
+}
+
+set chained [chained_buffers 3]
+puts "buffer chains: [llength $chained] buffers in runs of 3 or more"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $placement_setup_margin -skip_buffering -verbose
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
