@@ -68,7 +68,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +cfg_phase_ps=3100",
+      "+test=workload +cfg_phase_ps=3100 +chip_jitter=4",
       "+test=frame +cfg_phase_ps=11700",
       "+test=registers +cfg_phase_ps=5300",
       "+test=scaling +cfg_phase_ps=17900",

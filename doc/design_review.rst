@@ -29,27 +29,38 @@ Plan review
      - ``CELL_SLOT`` loaded at the next strobe; ``OFFSET`` is the user's frame
        start in chips; the code reloads at each user frame start and the pilot
        pattern is indexed by the user's slot number.
-     - bench ``frames``; model tests of code and pilots
+     - bench ``frame`` (``OFFSET`` 36,100 and 38,000 after a ``CELL_SLOT`` load
+       of 14, Np = 8 and 3) and ``workload`` (offsets 37 and 1,201, Np = 3 and
+       8, both users from slot 14 into slot 0), every output against the model;
+       model ``test_generator_matches_frame_code_and_restores`` and
+       ``test_tables``
    * - 2
      - Pending set overwritten: at L = 5, D = 3,650 and Np = 3, slot k's taps
        overwrite slot k-1's set in "the inactive bank" before its swap.
      - high
      - Each set goes to the bank of its own slot and is swapped at that slot's
        start; see also P2.
-     - bench ``pending``
+     - bench ``workload``: user 0 (Np = 3) has two sets pending in every slot
+       and every output is compared with the model; model
+       ``test_pending_sets_at_five_lanes`` (L = 5, Np = 3, 4 and 8, on the
+       model's timing bounds). The bench runs at L = 2 only.
    * - 3
      - The throughput goal of 15.3 Mcps in all could fail at L = 3.
      - high
      - The goal is 3.84 Mcps per lane (``eq_mcps`` over ``eq_lanes``); L is
        chosen on logic cells.
-     - bench ``workload``; synthesis cell report
+     - bench ``workload`` (``FIGURE eq_mcps`` and ``eq_lanes``); the cell
+       counts of ``make cells`` in the specification, section Lane count
    * - 4
      - A disable applied at once drops the 1.5 slots still buffered, and an
        offset change moves ``eq_slot`` ahead of the chips.
      - medium
      - Changes are stamped with the chip and applied in each unit's own time;
        settings are locked while a user is enabled or busy (P3, P4).
-     - bench ``registers``
+     - bench ``registers`` (enables and disables mid-slot, on a boundary chip
+       and one chip before it, ``OFFSET`` and ``PILOTS`` writes refused while
+       enabled or busy, outputs with ``eq_user`` and ``eq_slot`` against the
+       model); model ``test_enable_and_disable_timing``
    * - 5
      - A flat channel at 10 dB: noise in estimate units is 104,858 against
        bins of 32, so the equalizer becomes a matched filter; a weak user's
@@ -57,7 +68,10 @@ Plan review
      - medium
      - Block exponent on the estimates, noise brought into bin units
        (divided by 1,024 and by the exponent squared), no divider.
-     - model test against a floating-point solve; bench ``scaling``
+     - model ``test_taps_against_float_solve`` (flat and two-path channels at
+       0, 10 and 20 dB), ``test_full_scale_input``, ``test_weak_user`` and
+       ``test_zero_channel``; bench ``scaling`` (full-scale input, a user 30 dB
+       down, a slot of zero input, a zero channel)
    * - 6
      - A cfg reset clears the payload after the core sampled the request, so
        the core writes 0 to address 0; a core reset lets ``cfg_ack`` rise with
@@ -65,33 +79,39 @@ Plan review
      - medium
      - Payload loads only while idle and has no reset; ``cfg_ack`` is gated by
        a core-ready chain that the core reset clears.
-     - bench ``resets``
+     - bench ``resets`` at both clk_cfg phases: the transfer sweep asserts each
+       reset alone and both together every 4 ns across a write and a read, then
+       reads the other settings
    * - 7
      - With one stage per multiplier the stage slacks spread over 3 ns.
      - medium
      - Two stages per multiplier, boundaries cut by delay.
-     - per-stage slack table at every layout run
+     - solver stage slack table (``make solver-slack``), which ``make signoff``
+       runs on the final layout; a spread of 1.033 ns in run P9
    * - 8
      - A 1.398 core with 17.5 um margins gives a 1.388 die, outside 1.39 to
        1.41.
      - medium
      - The die is set at 1.4:1 and the core derived inside it.
-     - floorplan check in CI; ``die_aspect`` goal
+     - floorplan check in CI (``make check-floorplan``); ``die_aspect`` goal
    * - 9
      - SRAM input hold of 0.9 to 1.0 ns at the slow corner is missed by about
        0.8 ns on about 660 macro inputs.
      - medium
      - Hold repaired at both corners; room for delay cells in front of the
        macro pins.
-     - hold reports after the clock tree; sign-off hold of run P9 (+0.069 ns
-       at fast, SRAM inputs included)
+     - stage reports from the clock tree on (hold at the SRAM inputs per
+       corner); sign-off hold of run P9 (+0.069 ns at fast, SRAM inputs
+       included)
    * - 10
      - A single path at delay 14 falls outside the 12-tap window, so the user's
        output is zero.
      - medium
      - Window fixed to delays 0 to 11; ``LATE_POWER`` reports delays 12 to 15;
        the host is asked to place the first path near delay 4 (P1).
-     - model single-path tests; bench ``late``
+     - model ``test_single_path_at_each_delay``; bench ``late`` (one path at
+       each delay from 0 to 15 over eight slots, ``LATE_POWER`` and
+       ``WINDOW_POWER`` read after every estimate)
 
 Second reading of the plan
 --------------------------
@@ -112,35 +132,42 @@ Second reading of the plan
      - medium
      - The host places the first path near delay 4, which leaves four
        precursor taps and equalizes paths at delays 4 to 11.
-     - model test of window SIR against the 32-tap solution
+     - model ``test_window_against_untruncated_solution``
    * - P2
      - Slots 14 and 0 are both even, so with the bank taken from the slot's
        parity and Np = 3, slot 0's taps overwrite slot 14's before its swap.
      - high
      - A per-user bank bit inverted at every slot boundary, carried with the
        tap set to its swap.
-     - model bank test; bench ``pending`` (crosses a frame end)
+     - model ``test_bank_alternates_across_frame_end`` and
+       ``test_pending_sets_at_five_lanes``; bench ``workload`` (user 0 at
+       Np = 3 from slot 14 into slot 0)
    * - P3
      - A user enabled just before slot 1 has no valid code state, and stepping
        from the frame start costs up to 35,840 cycles.
      - high
      - Enable takes effect at the user's next frame start, so the code is
        always loaded at slot 0.
-     - bench ``registers``
+     - bench ``registers`` (enables one chip before a frame start and on it)
+       and ``enable_at_reset``; model
+       ``test_enable_one_chip_before_frame_start``
    * - P4
      - A user disabled and reprogrammed on the same index before the FIR has
        finished with it gets the new user's slot boundaries.
      - medium
      - ``BUSY`` until the FIR has applied a change; settings writes rejected
        while enabled or busy.
-     - bench ``registers``
+     - bench ``registers`` (user 0 disabled mid-slot, writes refused while
+       ``BUSY``, then reprogrammed and enabled again); model
+       ``test_write_rules``
    * - P5
      - Estimates and noise both carry the pilot length N = 256 Np, so weights
        scale with 1/N and the output at Np = 3 is 8/3 of that at Np = 8.
      - medium
      - The weights are multiplied by Np in the bin unit, which cancels the
        factor.
-     - model test of equal amplitude for Np = 3 to 8
+     - model ``test_pilot_count_cancels`` and
+       ``test_pilot_count_cancels_exactly``
 
 Review of the specification
 ---------------------------
@@ -171,7 +198,11 @@ or while the units were built (U1, U2), and are fixed in the specification.
      - An enable takes effect at the chip whose cell position equals
        ``OFFSET``; ``CELL_SLOT`` writes are rejected while any user is enabled
        or busy, and enables while a load is pending.
-     - bench ``registers``, ``frame`` and ``enable_at_reset``
+     - bench ``registers`` (``CELL_SLOT`` refused under an enabled or busy
+       user, an enable refused while a load is pending), ``frame`` (users start
+       at ``OFFSET`` after a ``CELL_SLOT`` load) and ``enable_at_reset``
+       (``OFFSET`` 2,559 enabled before the first chip); model
+       ``test_cell_slot_and_enable_exclude_each_other``
    * - S2
      - A cfg reset at 10 ns lets the payload reload at 20 ns while the core
        performs the old request at 21.3 ns, so it reads ID instead of writing
@@ -180,7 +211,7 @@ or while the units were built (U1, U2), and are fixed in the specification.
      - The payload cannot load while the cfg side is in reset or in the cycle
        after; with the minimum reset length the core has finished or dropped
        the request by then.
-     - bench ``resets`` (transfer sweep)
+     - bench ``resets`` (transfer sweep with a cfg reset)
    * - S3
      - With clk_cfg at 5 MHz an 80 ns core reset falls between two clk_cfg
        edges, the done synchronizer never falls and stale read data is
@@ -195,12 +226,14 @@ or while the units were built (U1, U2), and are fixed in the specification.
        slot but slot 0 would be correlated with the wrong code.
      - low
      - The code is indexed by the chip's place in the user's frame.
-     - model code tests; bench ``workload`` over 15 slots
+     - model ``test_generator_matches_frame_code_and_restores``; bench
+       ``workload`` (more than 15 slots per user)
    * - S5
      - GAIN, FIR_SHIFT, Ls and the 448-cycle limit were not given.
      - low
      - All are in the specification; Ls is read from ``SOLVER_LATENCY``.
-     - bench: every run prints ``solver_latency``
+     - bench: every run compares ``SOLVE_CYCLES`` across users and slots and
+       with ``SOLVER_LATENCY``, and prints ``solver_latency``
    * - S6
      - Bins read from bit-reversed places and weights written in natural
        order in one array: a short bin pipeline overwrites bin 24 with W(3)
@@ -209,26 +242,34 @@ or while the units were built (U1, U2), and are fixed in the specification.
      - Each weight is written back to the register its bin came from, so no
        bin is overwritten before it is read; the inverse transform then reads
        in bit-reversed order.
-     - solver unit comparison with the model; bench outputs
+     - bench: every run compares every output bit for bit with the model. No
+       test of the solver alone exists.
    * - S7
      - 2,048 chips at (-128, -128) give E = 2^26, one above a signed 27-bit
        register.
      - low
      - E is unsigned.
-     - bench ``scaling`` (full-scale slot)
+     - model ``test_zero_and_full_scale_inputs`` (energies near 2^26 stay below
+       2^27); bench ``scaling`` (full-scale input with clipping). No bench run
+       has a slot of constant (-128, -128) chips.
    * - S8
      - Rejection rules for ``CELL_SLOT`` 15, read-only registers and users
        u >= L were not given.
      - low
      - Table in the interface description.
-     - bench ``registers``
+     - bench ``registers`` (undefined and read-only addresses, users 2 and up,
+       ``CELL_SLOT`` 15, ``STATUS`` read after each); model
+       ``test_write_rules``
    * - S9
      - A disable could have queued both a boundary event and a stop event,
        three events in a two-entry queue.
      - low
      - One event per boundary carries the start and stop flags; a full queue
        sets ``STATUS.OVERFLOW``.
-     - bench reads ``STATUS`` in every run
+     - bench: every run reads ``STATUS`` at its end and fails on ``OVERFLOW``,
+       which covers only the last segment of a run with core resets; the
+       ``registers`` run disables users on a boundary chip and one chip before
+       one
    * - U1
      - A core reset after ``cfg_ack`` rose but before the host sampled it
        returned read data from before the reset; a write already seen
@@ -237,11 +278,14 @@ or while the units were built (U1, U2), and are fixed in the specification.
      - The request level falls once the host has sampled the acknowledge;
        a core reset before that withdraws the acknowledge and the access is
        performed after the reset.
-     - bench ``resets`` (transfer sweep)
+     - bench ``resets`` (transfer sweep with a core reset before and after the
+       acknowledge)
    * - U2
      - A tap swap takes about 27 cycles per lane, not 14, because a
        requester is granted at most every second cycle.
      - low
      - The lag budget is recomputed with five swaps of 133 cycles; D = 3,700
        still holds.
-     - specification, Choice of D
+     - bench ``scaling`` (both lanes swap on one chip) and ``enable_at_reset``
+       (solver writes among a swap's reads), no swap missed. Five swaps at
+       L = 5 are not simulated.

@@ -140,6 +140,7 @@ module tamarack_eq_tb;
   string test_name;
   real   period_ns = 8.138;
   int    cfg_phase_ps = 7000;
+  int    chip_jitter = 0;                  // cycles a chip may arrive after its nominal cycle
   real   min_reset_ns = 81.4;              // 4 clk_cfg and 10 clk_core cycles
 
   // RESULTS
@@ -231,6 +232,11 @@ module tamarack_eq_tb;
     end
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("cfg_phase_ps=%d", cfg_phase_ps));
+    void'($value$plusargs("chip_jitter=%d", chip_jitter));
+    if (chip_jitter < 0 || chip_jitter > 4) begin
+      fail($sformatf("chip_jitter %0d would bring chips closer than 28 cycles", chip_jitter));
+      finish_run();
+    end
     min_reset_ns = $ceil(10.0 * ((4.0 * CFG_PERIOD_NS > 10.0 * period_ns) ? 4.0 * CFG_PERIOD_NS :
                                                                            10.0 * period_ns)) / 10.0;
     $display("clk_core %0.3f ns, clk_cfg %0.1f ns at phase %0d ps", period_ns, CFG_PERIOD_NS,
@@ -266,11 +272,32 @@ module tamarack_eq_tb;
   longint last_chip_cycle = 0;
   bit     core_reset_seen = 1'b0;
 
+  // Arrival jitter
+  // The delay for a chip period is drawn at the end of the period before, so
+  // exactly one chip leaves per period and chips stay 28 to 36 cycles apart.
+  // Without it a frame of the FIR always starts a fixed number of cycles
+  // after a chip is written, and its chip buffer read never meets a write.
+  int          chip_delay = 0;
+  logic [31:0] jitter_state = 32'h2545_f491;
+
+  function automatic int draw_delay();
+    if (chip_jitter == 0) begin
+      return 0;
+    end
+    jitter_state = jitter_state ^ (jitter_state << 13);
+    jitter_state = jitter_state ^ (jitter_state >> 17);
+    jitter_state = jitter_state ^ (jitter_state << 5);
+    return int'(jitter_state % 32'(chip_jitter + 1));
+  endfunction
+
   // The data and slot inputs carry noise between valid cycles, so that a
   // chip is taken only on its valid cycle.
   always @(posedge clk_core) begin
     chip_phase <= (chip_phase == CHIP_CYCLES - 1) ? 0 : chip_phase + 1;
-    if (chip_phase == 0 && chips_driven < chip_limit && chips_driven < chip_count &&
+    if (chip_phase == CHIP_CYCLES - 1) begin
+      chip_delay <= draw_delay();
+    end
+    if (chip_phase == chip_delay && chips_driven < chip_limit && chips_driven < chip_count &&
         (chips_driven < segment_first_chip || core_cycle >= core_release_cycle + 4)) begin
       check_chip_timing(chips_driven);
       chip_valid <= 1'b1;
@@ -872,7 +899,15 @@ module tamarack_eq_tb;
   endtask
 
   task automatic end_of_run();
-    int left;
+    int          left;
+    logic [31:0] status;
+
+    // Queue overflow
+    read_register(ADDRESS_STATUS, status);
+    if (status[1]) begin
+      fail("STATUS.OVERFLOW is set at the end of the run");
+    end
+
     left = 0;
     for (int user = 0; user < MAX_USERS; user++) begin
       for (int index = user_head[user]; index >= 0; index = expect_next[index]) begin

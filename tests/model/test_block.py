@@ -209,6 +209,41 @@ def test_outputs_follow_the_slot_taps():
     assert all(row[1] == 2 for row in stream)
 
 
+def test_pending_sets_at_five_lanes():
+    """Five users with pilot counts 3, 4 and 8 at mixed offsets run past their frame ends. The
+    Np = 3 users have two tap sets pending at once, yet no set is overwritten before its swap,
+    none is missed, and every slot is filtered with the taps of its own estimate.
+
+    Writing every set of a user into one bank fails here.
+    """
+    settings = [(3, 100), (4, 100), (8, 900), (3, 1700), (8, 2400)]
+    paths = [(4, 1.0, 0.5j), (7, 0.5, 0.3j)]
+    users = [signal.UserSignal(code=70 + u, offset=offset, pilots=pilots, paths=paths)
+             for u, (pilots, offset) in enumerate(settings)]
+    count = max(offset for _, offset in settings) + FRAME_CHIPS + LAG + 100
+    generated = signal.generate(users, count, snr_db=15, seed=6)
+    writes = [write for u, (pilots, offset) in enumerate(settings)
+              for write in setup_writes(u, 70 + u, offset, pilots)]
+    result = block.run(generated.words, generated.marks, writes, lanes=5)
+    assert result.anomalies == []
+
+    overlaps = 0
+    for u in range(5):
+        records = [record for record in result.slots[u] if record.swap_chip is not None]
+        assert [record.slot for record in records[:16]] == list(range(15)) + [0]
+        assert all(record.missed is False for record in records)
+        overlaps += sum(later.write_cycle < block.CYCLES_PER_CHIP * (earlier.start + LAG)
+                        for earlier, later in zip(records, records[1:]))
+        outputs = result.outputs[u]
+        for record in records:
+            inside = (outputs["chip"] >= record.start) & (outputs["chip"] < record.start + SLOT_CHIPS)
+            chosen = outputs[inside]
+            y_re, y_im = fir.filter_words(generated.words[record.start:record.start + len(chosen) + 11],
+                                          *record.taps)
+            assert np.array_equal(chosen["i"], y_re) and np.array_equal(chosen["q"], y_im)
+    assert overlaps >= 30
+
+
 @pytest.mark.parametrize("lanes,late_users", [(5, []), (8, [5, 6, 7])])
 def test_missed_swap_from_timing_bound(lanes, late_users):
     """With every user's pilot field ending on one chip, five lanes meet the swaps and eight do
