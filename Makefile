@@ -16,6 +16,9 @@ SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/crossings.tcl
 
 # FLOW
 BUILD ?= build/$(TOP)
+SIGNOFF_CONFIG := signoff/tamarack_eq.toml
+# A signoff run empties its folder, so each run has its own.
+SIGNOFF_OUT := build/signoff
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
@@ -27,7 +30,7 @@ export SDC_FILE := $(FUNC_SDC)
 export TMPDIR := /tmp
 
 .PHONY: synth floorplan scan pdn place detail clone cts groute droute repair fill final gds timing cells solver-slack \
-  check-floorplan check-flow ci-flow views image final-image clean-flow utilization FORCE
+  check-floorplan check-flow ci-flow image final-image clean-flow utilization FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -162,21 +165,37 @@ $(BUILD)/final.gds: $(BUILD)/gds.md5
 	  -rd map_file=$(abspath $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map),$(LOGS)/final_gds.log)
 
 # HAND-OFF VIEWS
-# Each timing model is written in a session of its own with one corner loaded,
-# because with both corners loaded the fast model gets the slow corner's
-# clock-to-output. The LEF and the functional SDC come with the slow model.
-VIEW_DIR := $(BUILD)/views
-VIEW_INPUTS := $(BUILD)/final.odb flow/views.tcl flow/settings.tcl $(SDC_FILES)
-views: $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/$(TOP)_fast.lib $(VIEW_DIR)/$(TOP)_shift.sdc
+# The views come after the sign-off run, whose parasitics they carry: the
+# slow model is written with its maximum-RC SPEF, the fast model with its
+# minimum-RC SPEF, each in a session with only its own corner loaded, since
+# with both corners in the session the fast model gets the slow corner's
+# clock-to-output. The LEF and the SDC come with the slow model.
+HANDOFF := $(BUILD)/handoff
+SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/full/parasitics
+MAX_RC_SPEF := $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
+MIN_RC_SPEF := $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+VIEW_INPUTS := $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl flow/settings.tcl $(SDC_FILES)
+export VIEW_DIR := $(HANDOFF)
+.PHONY: handoff
 
-$(VIEW_DIR)/$(TOP)_slow.lib: $(VIEW_INPUTS)
-	VIEW_CORNER=slow VIEWS="lib lef sdc" SDC_FILE=$(FUNC_SDC) \
+handoff: $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_fast.lib $(HANDOFF)/$(TOP)_shift.sdc
+	cp $(BUILD)/final.gds $(HANDOFF)/$(TOP).gds
+	cp $(BUILD)/final.v $(HANDOFF)/$(TOP).v
+	cp $(MAX_RC_SPEF) $(HANDOFF)/$(TOP)_max_rc.spef
+	cp $(MIN_RC_SPEF) $(HANDOFF)/$(TOP)_min_rc.spef
+	@ls -1 $(HANDOFF)
+
+$(MAX_RC_SPEF) $(MIN_RC_SPEF):
+	@echo "$@ is missing: the hand-off views need the full sign-off run's parasitics"; exit 1
+
+$(HANDOFF)/$(TOP)_slow.lib: $(VIEW_INPUTS) $(MAX_RC_SPEF)
+	VIEW_CORNER=slow VIEWS="lib lef sdc" SDC_FILE=$(FUNC_SDC) VIEW_SPEF=$(MAX_RC_SPEF) \
 	  $(call run,$(OPENROAD) -no_init -exit flow/views.tcl,$(LOGS)/views_slow.log)
-$(VIEW_DIR)/$(TOP)_fast.lib: $(VIEW_INPUTS)
-	VIEW_CORNER=fast VIEWS=lib SDC_FILE=$(FUNC_SDC) \
+$(HANDOFF)/$(TOP)_fast.lib: $(VIEW_INPUTS) $(MIN_RC_SPEF)
+	VIEW_CORNER=fast VIEWS=lib SDC_FILE=$(FUNC_SDC) VIEW_SPEF=$(MIN_RC_SPEF) \
 	  $(call run,$(OPENROAD) -no_init -exit flow/views.tcl,$(LOGS)/views_fast.log)
-$(VIEW_DIR)/$(TOP)_shift.sdc: $(VIEW_INPUTS)
-	VIEW_CORNER=slow VIEWS=sdc SDC_FILE=$(SHIFT_SDC) \
+$(HANDOFF)/$(TOP)_shift.sdc: $(VIEW_INPUTS) $(MAX_RC_SPEF)
+	VIEW_CORNER=slow VIEWS=sdc SDC_FILE=$(SHIFT_SDC) VIEW_SPEF=$(MAX_RC_SPEF) \
 	  $(call run,$(OPENROAD) -no_init -exit flow/views.tcl,$(LOGS)/views_shift.log)
 
 # REPORTS
@@ -185,15 +204,16 @@ $(REPORTS)/%_timing.txt: $(BUILD)/%.odb flow/report_timing.tcl $(FLOW_COMMON) $(
 	@head -5 $@
 
 SOLVER_STAGE ?= final
+SOLVER_SPEF ?=
 solver-slack: $(BUILD)/$(SOLVER_STAGE).odb
-	STAGE=$(SOLVER_STAGE) $(OPENROAD) -no_init -exit flow/solver_slack.tcl > $(LOGS)/$(SOLVER_STAGE)_solver_slack.log 2>&1; \
+	STAGE=$(SOLVER_STAGE) SPEF_FILE=$(SOLVER_SPEF) $(OPENROAD) -no_init -exit flow/solver_slack.tcl > $(LOGS)/$(SOLVER_STAGE)_solver_slack.log 2>&1; \
 	  status=$$?; cat $(REPORTS)/$(SOLVER_STAGE)_solver_slack.txt; tail -3 $(LOGS)/$(SOLVER_STAGE)_solver_slack.log; exit $$status
 
 # Utilization at the start is the floorplan check's, at the end the final
 # stage report's.
 utilization: $(BUILD)/final.odb
 	@grep -h 'utilization at start' $(LOGS)/check_floorplan.log
-	@grep -h '^cell area' $(REPORTS)/final_report.txt | sed 's/^/final /'
+	@line=$$(grep -h '^cell area' $(REPORTS)/final_report.txt) && echo "final $$line"
 
 image: $(BUILD)/6_detail_place.odb
 	STAGE=6_detail_place QT_QPA_PLATFORM=offscreen $(call run,$(OPENROAD) -no_init -exit flow/save_image.tcl,$(LOGS)/image.log)
@@ -227,10 +247,6 @@ clean-flow:
 FORCE:
 
 # TESTS AND SIGN-OFF
-# Each signoff run gets its own folder, because a run empties its folder.
-SIGNOFF_CONFIG := signoff/tamarack_eq.toml
-SIGNOFF_OUT := build/signoff
-
 .PHONY: model-test bench early ci
 
 model-test:
@@ -252,7 +268,13 @@ NETLIST ?= $(BUILD)/final.v
 SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
 RESET_NETLIST ?=
 
-.PHONY: scan-check reset-check signoff
+.PHONY: scan-check reset-check view-check signoff
+
+# The view check holds the hand-off views to the layout and the full sign-off
+# run. It is not part of the signoff target, since the models carry no OCV
+# derate (see the integration notes).
+view-check:
+	$(PYTHON) tests/views/check_views.py --views $(HANDOFF) --signoff $(SIGNOFF_OUT)/full --out $(REPORTS)/view_check
 
 scan-check:
 	$(PYTHON) tests/scan/scan_check.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) --top $(TOP) \
@@ -263,16 +285,18 @@ reset-check:
 	  $(if $(RESET_NETLIST),--netlist $(RESET_NETLIST))
 
 # FULL SIGN-OFF
-# Everything from a clean checkout to GDS, then the command and the project's
-# own scripts on the final layout. Every check runs, and the target fails if
-# any of them failed or the verdict is other than SIGNOFF PASS.
-signoff: gds views
+# Everything from a clean checkout to GDS, the command's full run, the
+# hand-off views on its parasitics, then the project's own scripts on the
+# final layout. Every step runs, and the target fails if any of them failed
+# or the verdict is other than SIGNOFF PASS.
+signoff: gds
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_OUT)/full.log; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/full.log || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory scan-check NETLIST=$(BUILD)/final.v SCAN_CHAINS=$(BUILD)/6_clone_scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(BUILD)/final.v || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory solver-slack SOLVER_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory solver-slack SOLVER_STAGE=final SOLVER_SPEF=$(MAX_RC_SPEF) || status=1; \
 	$(MAKE) --no-print-directory utilization || status=1; \
 	exit $$status

@@ -42,11 +42,13 @@ verdict [expr {abs($utilization - $target_utilization) <= 1.0}] \
 # Banks 0 and 1 sit on the south core edge mirrored (MX), so that their pin
 # edge faces north, banks 2 and 3 on the north edge as drawn (R0), facing
 # south, each pair flush with the core corners. The tap store stands against
-# the east edge between the strips, R0 or MX.
+# the east edge as drawn (R0), centred in the band between the strips to
+# within a row.
 # Run on a copy of the placed design with bank 2 turned to MY, this check
 # reported "u_chip_buffer.u_bank2.u_sram is MY at (-767.2, 1415.16), expected
 # R0 in its corner", the missing keep-outs on its east side and pin edge and
 # clk_core off the middle of the gap, and ended FLOORPLAN FAIL.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set macro_problems {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -65,8 +67,10 @@ foreach inst [$block getInsts] {
       lappend macro_problems "$name is $orientation at ([um [$box xMin]], [um [$box yMin]]), expected $expected in its corner"
     }
   } elseif {[regexp {^u_tap_store[./](u_sram[./])?u_sram$} $name]} {
-    if {$orientation ni {R0 MX} || [$box xMax] != [$core xMax]} {
-      lappend macro_problems "$name is $orientation at ([um [$box xMin]], [um [$box yMin]]), expected R0 or MX on the east edge"
+    set offset [expr {([$box yMin] + [$box yMax] - [$core yMin] - [$core yMax]) / 2}]
+    if {$orientation ne "R0" || [$box xMax] != [$core xMax] || abs($offset) > $row_height} {
+      lappend macro_problems [format "%s is %s at (%.2f, %.2f), %.2f um off the middle of the band, expected R0 centred on the east edge" \
+        $name $orientation [um [$box xMin]] [um [$box yMin]] [um $offset]]
     }
   } else {
     lappend macro_problems "$name is not a macro of the floorplan"
@@ -139,15 +143,16 @@ foreach inst [$block getInsts] {
   }
 }
 verdict [expr {[llength $keepout_problems] == 0}] "keep-outs around every macro" $keepout_problems
-if {[string match "6_*" $stage]} {
+if {![regexp {^[2-5]_} $stage]} {
   verdict [expr {[llength $intruders] == 0}] "no legalized cell inside a keep-out" $intruders
 } else {
   puts "NOTE cells inside keep-outs are judged after legalization ([llength $intruders] now)"
 }
 
 # PINS
-# Front end on the west, despreader on the east, all else in the north gap
-# between the north banks, with clk_core at its middle.
+# Front end on the west, despreader on the east above and below the tap
+# store, all else in the north gap between the north banks, with clk_core at
+# its middle.
 proc port_side {bterm} {
   global die
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
@@ -168,8 +173,14 @@ proc port_side {bterm} {
   return [list inside $x $y]
 }
 set north_banks {}
+set store_low [$core yMax]
+set store_high [$core yMin]
 dict for {name inst} $macros {
   if {[regexp {u_bank[23]} $name]} { lappend north_banks $inst }
+  if {[string match u_tap_store* $name]} {
+    set store_low [expr {[[$inst getBBox] yMin] - $halo}]
+    set store_high [expr {[[$inst getBBox] yMax] + $halo}]
+  }
 }
 set gap_left [expr {min([[[lindex $north_banks 0] getBBox] xMax], [[[lindex $north_banks 1] getBBox] xMax])}]
 set gap_right [expr {max([[[lindex $north_banks 0] getBBox] xMin], [[[lindex $north_banks 1] getBBox] xMin])}]
@@ -196,6 +207,8 @@ foreach bterm [$block getBTerms] {
     lappend pin_problems "$name is on the $side side, expected $expected"
   } elseif {$side eq "north" && ($x < $gap_left || $x > $gap_right)} {
     lappend pin_problems "$name lies outside the north gap"
+  } elseif {$side eq "east" && $y > $store_low && $y < $store_high} {
+    lappend pin_problems "$name lies beside the tap store at [format %.2f [um $y]] um"
   }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -352,3 +365,4 @@ verdict [expr {$scan_flops > 0 && [llength $lengths] == $scan_chains && [llength
   "$scan_chains scan chains of [join $lengths {, }] flip-flops, $scan_flops in all" $scan_problems
 
 puts [expr {$failures ? "FLOORPLAN FAIL" : "FLOORPLAN PASS"}]
+if {$failures} { exit 1 }

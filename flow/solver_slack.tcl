@@ -3,58 +3,178 @@ source [file dirname [info script]]/common.tcl
 set stage $::env(STAGE)
 read_db $result_dir/$stage.odb
 
-# A routed stage is read with its tree and its extraction.
-set spef $result_dir/$stage.spef
-if {[file exists $spef]} {
+# PARASITICS
+# SPEF_FILE names the parasitics to time with, which for the final layout is
+# the sign-off's maximum-RC extraction. Without it a routed stage is read with
+# the flow's own extraction and an earlier stage with placement estimates.
+set spef [expr {[info exists ::env(SPEF_FILE)] ? $::env(SPEF_FILE) : ""}]
+if {$spef eq "" && [file exists $result_dir/$stage.spef]} {
+  set spef $result_dir/$stage.spef
+}
+set problems {}
+if {$spef ne ""} {
+  if {![file isfile $spef]} {
+    puts "FAIL SPEF $spef is missing"
+    puts "SOLVER SLACK FAIL"
+    exit 1
+  }
   set ::clock_tree_built 1
   read_constraints 1
   read_spef $spef
-  set parasitics "extracted parasitics of $stage"
+
+  set header [open $spef]
+  set spef_date unknown
+  set spef_unit unknown
+  for {set line 0} {$line < 20 && [gets $header text] >= 0} {incr line} {
+    regexp {^\*DATE\s+"([^"]*)"} $text -> spef_date
+    regexp {^\*C_UNIT\s+(.*\S)} $text -> spef_unit
+  }
+  close $header
+  set parasitics "[file normalize $spef] (written $spef_date, C_UNIT $spef_unit)"
+
+  # A driver without parasitics counts only when its net has a load, since
+  # unused inputs and SRAM outputs have no wire to extract.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    lappend problems "the parasitic annotation report was not understood"
+  } else {
+    set loaded {}
+    foreach text [split $annotation \n] {
+      set name [string trim $text]
+      if {$name eq "" || [string match Found* $name]} continue
+      set pin [get_pins -quiet $name]
+      set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+      if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+          || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+        lappend loaded $name
+      }
+    }
+    if {[llength $loaded] || $partial} {
+      lappend problems "[llength $loaded] loaded drivers ([join [lrange $loaded 0 4] {, }]) and $partial partly without parasitics"
+    }
+  }
 } else {
   read_constraints 1
   estimate_parasitics -placement
-  set parasitics "placement parasitics of $stage"
+  set parasitics "placement estimates of $stage"
 }
 
-# STAGE REGISTERS
-# Solver pipeline registers are named stage<k>_<what> within their unit, so
-# an endpoint belongs to the unit that holds the register and to stage k.
-set endpoints [get_pins -quiet {u_solver*/D}]
+# SOLVER STAGES
+# Every arithmetic stage of the solver RTL. The two butterflies serve both
+# transforms. Registers are named stage<k>_<what> within their unit.
+set stages {
+  u_solver.u_butterfly0 1 "butterfly 0 sum, difference, twiddle"
+  u_solver.u_butterfly0 2 "butterfly 0 twiddle product"
+  u_solver.u_butterfly0 3 "butterfly 0 rounding, saturation"
+  u_solver.u_butterfly1 1 "butterfly 1 sum, difference, twiddle"
+  u_solver.u_butterfly1 2 "butterfly 1 twiddle product"
+  u_solver.u_butterfly1 3 "butterfly 1 rounding, saturation"
+  u_solver.u_bin_unit   1 "squares"
+  u_solver.u_bin_unit   2 "noise sum, normalization"
+  u_solver.u_bin_unit   3 "seed table, Newton product"
+  u_solver.u_bin_unit   4 "Newton correction, reciprocal"
+  u_solver.u_bin_unit   5 "reciprocal sum, conjugate"
+  u_solver.u_bin_unit   6 "conj(H) times R"
+  u_solver.u_bin_unit   7 "weight sums, coarse shift"
+  u_solver.u_bin_unit   8 "weight rounding, saturation"
+  u_solver              1 "tap rounding, saturation"
+}
+
+set registers {}
+set endpoints {}
+foreach pin [get_pins -quiet {u_solver*/D}] {
+  set name [string map {\\ {}} [get_full_name $pin]]
+  if {![regexp {^(u_solver.*?)[./]stage([0-9]+)_} $name -> unit index]} continue
+  set key [list [string map {/ .} $unit] $index]
+  dict incr registers $key
+  lappend endpoints $pin
+}
+foreach key [dict keys $registers] {
+  set listed 0
+  foreach {unit index what} $stages {
+    if {$key eq [list $unit $index]} { set listed 1 }
+  }
+  if {!$listed} { lappend problems "stage [lindex $key 1] of [lindex $key 0] is not in the stage list" }
+}
+
+# TIMED ENDPOINTS
 set worst {}
-set worst_register {}
-set counts {}
-foreach end [find_timing_paths -to $endpoints -scenes slow -path_delay max -group_path_count [llength $endpoints] \
-               -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  set register [file dirname [get_full_name [$end pin]]]
-  if {![regexp {^(u_solver.*)[./]stage([0-9]+)_} $register -> unit index]} continue
-  set slack [$end slack]
-  set key [list [string map {\\ {}} $unit] $index]
-  dict incr counts $key
-  if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
-    dict set worst $key $slack
-    dict set worst_register $key [string map {\\ {}} $register]
+set worst_endpoint {}
+set timed {}
+set timed_pins {}
+if {[llength $endpoints]} {
+  foreach path [find_timing_paths -to $endpoints -scenes slow -path_delay max -group_path_count [llength $endpoints] \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [string map {\\ {}} [get_full_name [$path pin]]]
+    dict set timed_pins $pin 1
+    regexp {^(u_solver.*?)[./]stage([0-9]+)_} $pin -> unit index
+    set key [list [string map {/ .} $unit] $index]
+    set slack [expr {[$path slack] * 1e9}]
+    dict incr timed $key
+    if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+      dict set worst $key $slack
+      dict set worst_endpoint $key $pin
+    }
   }
 }
-if {![dict size $worst]} { error "no solver register named stage<k>_<what> has a timed data input" }
+
+# A register without a timed path is accepted only when a tie cell drives it
+set tied {}
+set untimed {}
+foreach pin $endpoints {
+  set name [string map {\\ {}} [get_full_name $pin]]
+  if {[dict exists $timed_pins $name]} continue
+  regexp {^(u_solver.*?)[./]stage([0-9]+)_} $name -> unit index
+  set key [list [string map {/ .} $unit] $index]
+  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] == 1 && [string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    dict incr tied $key
+  } else {
+    dict lappend untimed $key $name
+  }
+}
 
 # TABLE
 set report [open $report_dir/${stage}_solver_slack.txt w]
-puts $report [format "%-36s %5s %9s %12s  %s" unit stage endpoints "worst (ns)" "worst register"]
+puts $report [format "%-22s %5s  %-37s %9s %6s %4s %10s  %s" unit stage step registers timed tied "slack (ns)" "worst endpoint"]
 set slacks {}
-foreach key [lsort -index 0 [lsort -index 1 -integer [dict keys $worst]]] {
-  lassign $key unit index
-  set slack [expr {[dict get $worst $key] * 1e9}]
+foreach {unit index what} $stages {
+  set key [list $unit $index]
+  set count [expr {[dict exists $registers $key] ? [dict get $registers $key] : 0}]
+  set timed_count [expr {[dict exists $timed $key] ? [dict get $timed $key] : 0}]
+  set tied_count [expr {[dict exists $tied $key] ? [dict get $tied $key] : 0}]
+  if {$timed_count == 0} {
+    puts $report [format "%-22s %5d  %-37s %9d %6d %4d %10s  %s" $unit $index $what $count 0 $tied_count "none" "-"]
+    lappend problems "stage $index of $unit ($what) has [expr {$count ? "no timed endpoint" : "no register"}]"
+    continue
+  }
+  if {[dict exists $untimed $key]} {
+    set names [dict get $untimed $key]
+    lappend problems "stage $index of $unit has [llength $names] registers without a timed path, first [lindex $names 0]"
+  }
+  set slack [dict get $worst $key]
   lappend slacks $slack
-  puts $report [format "%-36s %5d %9d %12.3f  %s" $unit $index [dict get $counts $key] $slack [dict get $worst_register $key]]
+  puts $report [format "%-22s %5d  %-37s %9d %6d %4d %10.3f  %s" $unit $index $what $count $timed_count $tied_count \
+    $slack [dict get $worst_endpoint $key]]
 }
-set spread [expr {[tcl::mathfunc::max {*}$slacks] - [tcl::mathfunc::min {*}$slacks]}]
 puts $report ""
-puts $report [format "worst stage %.3f ns, best stage %.3f ns, spread %.3f ns (target at most 1.5 ns): %s" \
-  [tcl::mathfunc::min {*}$slacks] [tcl::mathfunc::max {*}$slacks] $spread [expr {$spread <= 1.5 ? "met" : "missed"}]]
-puts $report "Setup slack at slow_1p08V_125C, [llength $slacks] stages, $parasitics."
+if {[llength $slacks]} {
+  set low [tcl::mathfunc::min {*}$slacks]
+  set high [tcl::mathfunc::max {*}$slacks]
+  set spread [expr {$high - $low}]
+  puts $report [format "worst stage %.3f ns, best stage %.3f ns, spread %.3f ns against at most 1.5 ns" $low $high $spread]
+  if {$spread > 1.5} { lappend problems [format "spread %.3f ns is over 1.5 ns" $spread] }
+}
+puts $report "Setup slack at slow_1p08V_125C with the SDC's derates, [llength $slacks] of [expr {[llength $stages] / 3}] stages timed."
+puts $report "Parasitics: $parasitics."
+foreach text $problems { puts $report "FAIL $text" }
+set verdict [expr {[llength $problems] ? "SOLVER SLACK FAIL" : "SOLVER SLACK PASS"}]
+puts $report $verdict
 close $report
 
-if {$spread > 1.5} {
-  puts "solver stage spread [format %.3f $spread] ns is over 1.5 ns"
-  exit 1
-}
+foreach text $problems { puts "FAIL $text" }
+puts $verdict
+if {[llength $problems]} { exit 1 }

@@ -5,7 +5,7 @@ set result_dir $::env(RESULT_DIR)
 set top $::env(TOP)
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS)
-set view_dir $result_dir/views
+set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 set_thread_count 4
 
@@ -24,7 +24,7 @@ foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 
 # DESIGN AND CONSTRAINTS
 read_db $result_dir/final.odb
-read_spef $result_dir/final.spef
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set mode [file rootname [file tail $::env(SDC_FILE)]]

@@ -109,7 +109,7 @@ def main():
                 raise CheckError(f"run with clk_cfg phase {phase} ps ended without a verdict, see {log_path}")
             print(f"run    clk_cfg phase {phase} ps, {time.time() - started:.0f} s: {verdicts[0]}")
             for line in result.stdout.splitlines():
-                if line.startswith(("UNKNOWN", "reset", "samples")) or (
+                if line.startswith(("UNKNOWN", "NO ACK", "reset", "samples", "registers")) or (
                         line.startswith("output") and not line.endswith(" 0 samples")):
                     print("  " + line)
             failed |= verdicts[0] != "RESET X PASS"

@@ -120,6 +120,46 @@ module reset_x_tb;
     end
   end
 
+  // REGISTER READ-BACK
+  // A register without reset that no port shows while the block is idle
+  // (a user's enable, for one) is unknown only in its read data.
+  localparam int USER_REGISTERS = 8;
+  localparam int ACK_CYCLES = 64;  // clk_cfg cycles to wait for cfg_ack
+  int reads = 0;
+  int missing_acks = 0;
+
+  task automatic cfg_read(logic [7:0] address, output logic [31:0] data);
+    bit acknowledged;
+    @(negedge clk_cfg);
+    cfg_addr = address;
+    cfg_we = 1'b0;
+    cfg_req = 1'b1;
+    acknowledged = 0;
+    data = 'x;
+    repeat (ACK_CYCLES) begin
+      @(negedge clk_cfg);
+      if (cfg_ack === 1'b1) begin
+        acknowledged = 1;
+        data = cfg_rdata;
+        if ($isunknown(data)) $display("UNKNOWN read of address %02h = %h", address, data);
+        break;
+      end
+    end
+    cfg_req = 1'b0;
+    reads++;
+    if (!acknowledged) begin
+      missing_acks++;
+      $display("NO ACK for a read of address %02h", address);
+      return;
+    end
+    repeat (ACK_CYCLES) begin
+      @(negedge clk_cfg);
+      if (cfg_ack === 1'b0) break;
+    end
+    cfg_addr = 'x;
+    cfg_we = 1'bx;
+  endtask
+
   // RESET FROM AN UNKNOWN STATE
   real reset_ns;
   int core_cycles;
@@ -152,6 +192,20 @@ module reset_x_tb;
 
     repeat (core_cycles) @(posedge clk_core);
 
+    // Global registers, then those of every user that LANES gives
+    begin
+      logic [31:0] data;
+      logic [31:0] lanes;
+      int users;
+      for (int address = 0; address <= 5; address++) begin
+        cfg_read(8'(address), data);
+        if (address == 1) lanes = data;
+      end
+      users = $isunknown(lanes) || lanes > 8 ? 8 : int'(lanes);
+      for (int user = 0; user < users; user++)
+        for (int index = 0; index < USER_REGISTERS; index++) cfg_read(8'(16 + 16 * user + index), data);
+    end
+
     failed = 0;
     for (int index = 0; index < OUTPUTS; index++) begin
       $display("output %-10s unknown in %0d samples", names[index], unknown[index]);
@@ -159,8 +213,10 @@ module reset_x_tb;
     end
     $display("samples %0d clk_core, %0d clk_cfg; eq_valid high in %0d", core_samples, cfg_samples,
              valid_cycles);
+    $display("registers read %0d, without cfg_ack %0d", reads, missing_acks);
     if (core_samples < core_cycles || cfg_samples < core_cycles * CORE_PERIOD_NS / CFG_PERIOD_NS - 2)
       failed = 1;
+    if (reads < 6 + 2 * USER_REGISTERS || missing_acks != 0) failed = 1;
     if (failed) $display("RESET X FAIL");
     else $display("RESET X PASS");
     $finish;

@@ -493,6 +493,8 @@ def main():
         for index, chain in enumerate(chains):
             print(f"  chain {index}  {report[index]['clock']:8} {len(chain['members']):5} in the netlist, "
                   f"{report[index]['length']:5} in the report{'  inverted' if chain['inverted'] else ''}")
+        if any("members" not in chain for chain in report.values()):
+            print("NOTE the chain report gives only the ends of each chain, so the order between them is not compared")
         for text in problems:
             print(f"FAIL {text}")
 
