@@ -97,6 +97,32 @@ dict for {name terms} [net_pins $block] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   incr rerouted
 }
+
+# MARKED NETS
+# The router can end a stage with a few shorts over the tap store, where
+# signals cross on TopMetal1 between the supply straps. The signal nets named
+# in the input stage's marker report lose their wires and are routed afresh.
+set marked_nets {}
+set marker_report $report_dir/${input}_drc.rpt
+if {[file exists $marker_report]} {
+  set file [open $marker_report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+      if {$net eq "NULL" || [$net isSpecial] || [lsearch -exact $marked_nets [$net getName]] >= 0} continue
+      lappend marked_nets [$net getName]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
+    }
+  }
+  close $file
+}
+puts "marked nets routed again: [llength $marked_nets]"
 global_route -end_incremental
 
 if {$rerouted} {
@@ -123,4 +149,5 @@ write_spef $result_dir/$output.spef
 read_spef $result_dir/$output.spef
 write_stage_report $output "extracted, nominal rules at both corners" [list \
   "slew ECO on [llength $eco_lines] nets" {*}$eco_lines "$rerouted nets routed again" \
+  "[llength $marked_nets] nets with router markers routed again" \
   "router markers $markers" "antenna nets $antenna_nets"]
