@@ -26,10 +26,13 @@ read_slang --top $top -D SYNTHESIS {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # REGISTERS AS THE RTL HAS THEM
-# Each flip-flop is named after its register before any purge, then held in
-# a stand-in cell while the logic is optimized. Merging equal registers,
-# replacing constant ones or recoding a state machine would leave registers
-# that the sign-off's RTL comparison can't pair from an arbitrary state.
+# Each flip-flop takes the smallest public name of the net that it drives,
+# which is the name that a reading of the flattened RTL gives the register,
+# and is held in a stand-in cell while the logic is optimized. Merging equal
+# registers, replacing constant ones, recoding a state machine or naming a
+# register after another alias (a lane's copy of sequence_select, say) would
+# leave registers that the sign-off's RTL comparison can't pair from an
+# arbitrary state once cloning has added copies.
 yosys proc
 flatten
 opt_expr -keepdc
@@ -40,7 +43,10 @@ opt_clean
 simplemap {t:$dff} {t:$adff} {t:$aldff} {t:$dffe} {t:$adffe}
 techmap -map [file dirname [info script]]/register_load.v {t:$_ALDFF_*}
 select -assert-none {t:$_ALDFF_* t:$_DFFE_* t:$_SDFF* t:$_DFFSR_* t:$_DLATCH* t:$_SR_* t:$_DFF_N*}
-yosys rename -wire {t:$_DFF_*}
+write_json $result_dir/registers.json
+exec python3 [file dirname [info script]]/register_names.py --cells $result_dir/registers.json \
+  $result_dir/register_cells.ys $top
+script $result_dir/register_cells.ys
 read_verilog -lib [file dirname [info script]]/register_cells.v
 techmap -map [file dirname [info script]]/register_hold.v {t:$_DFF_*}
 
@@ -66,6 +72,15 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
+
+# REGISTER NETS
+# Each flip-flop's output net takes the flip-flop's name where no port or
+# other net holds it.
+write_json $result_dir/registers.json
+exec python3 [file dirname [info script]]/register_names.py --nets $result_dir/registers.json \
+  $result_dir/register_nets.ys $top
+script $result_dir/register_nets.ys
+file delete $result_dir/registers.json
 
 # CHECK AND WRITE
 tee -o $report_dir/synth_check.txt check -mapped
