@@ -174,13 +174,16 @@ proc single_data_load {inst} {
   return [expr {[llength $loads] == 1 && [lindex $loads 0] eq "D"}]
 }
 
+# Neither does a synchronizer stage, known by its instance name, nor the
+# flip-flop after a first stage. The solver's pipeline registers, named
+# stage<k>_*, may end a chain.
 set ordered {}
 foreach members $chains {
   for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
     set candidate [lindex $members $position]
     set before [expr {$position > 0 ? [[lindex $members [expr {$position - 1}]] getName] : ""}]
     if {[has_reset $candidate] && ![single_data_load $candidate]
-        && ![string match *stage* [$candidate getName]] && ![string match *stage1* $before]} break
+        && ![string match *_sync.stage* [$candidate getName]] && ![string match *stage1* $before]} break
   }
   if {$position < 0} { error "a scan chain has no flip-flop with a reset" }
   set last [lindex $members $position]
