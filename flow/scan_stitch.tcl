@@ -174,17 +174,54 @@ proc single_data_load {inst} {
   return [expr {[llength $loads] == 1 && [lindex $loads 0] eq "D"}]
 }
 
-# Neither does a synchronizer stage, known by its instance name, nor the
+# Neither does a synchronizer stage, a register named stage<k>, nor the
 # flip-flop after a first stage. The solver's pipeline registers, named
 # stage<k>_*, may end a chain.
-set ordered {}
-foreach members $chains {
+proc end_position {members} {
   for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
     set candidate [lindex $members $position]
     set before [expr {$position > 0 ? [[lindex $members [expr {$position - 1}]] getName] : ""}]
     if {[has_reset $candidate] && ![single_data_load $candidate]
-        && ![string match *_sync.stage* [$candidate getName]] && ![string match *stage1* $before]} break
+        && ![regexp {\.stage\d+\$} [$candidate getName]] && ![regexp {\.stage1\$} $before]} {
+      return $position
+    }
   }
+  return -1
+}
+
+# A slice of arrays without reset can hold no such flip-flop. Its chain then
+# takes the one nearest to its last flip-flop from another chain of the same
+# clock.
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  set members [lindex $chains $index]
+  if {[end_position $members] >= 0} continue
+  set domain [expr {$index < $scan_core_chains ? [list 0 [expr {$scan_core_chains - 1}]] : [list $index $index]}]
+  lassign [[lindex $members end] getLocation] x y
+  set best ""
+  for {set other [lindex $domain 0]} {$other <= [lindex $domain 1]} {incr other} {
+    if {$other == $index} continue
+    set others [lindex $chains $other]
+    set own_end [end_position $others]
+    for {set position 0} {$position < [llength $others]} {incr position} {
+      set candidate [lindex $others $position]
+      if {$position == $own_end || ![has_reset $candidate] || [single_data_load $candidate]
+          || [regexp {\.stage\d+\$} [$candidate getName]]} continue
+      lassign [$candidate getLocation] candidate_x candidate_y
+      set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $other $position] }
+    }
+  }
+  if {$best eq ""} { error "scan chain $index has no flip-flop with a reset and no other chain can spare one" }
+  lassign $best -> other position
+  set moved [lindex $chains $other $position]
+  lset chains $other [lreplace [lindex $chains $other] $position $position]
+  lset chains $index [concat $members [list $moved]]
+  puts "scan chain $index takes [$moved getName] from chain $other as its last flip-flop"
+}
+
+set ordered {}
+foreach members $chains {
+  set position [end_position $members]
   if {$position < 0} { error "a scan chain has no flip-flop with a reset" }
   set last [lindex $members $position]
   lappend ordered [concat [lreplace $members $position $position] [list $last]]
