@@ -403,6 +403,11 @@ proc nearest_leaf {pin net point} {
 # at most clone_leaf_fanout loads.
 set clone_leaf_fanout 8
 
+proc is_register_data {load} {
+  if {![string match *dbITerm $load]} { return 0 }
+  return [expr {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm SCD] ne "NULL"}]
+}
+
 # A new net is named after its buffer, without the register names' '$',
 # which the timer's SPEF reader does not resolve in a coupling node.
 proc net_name {name} {
@@ -433,6 +438,24 @@ dict for {inst plan} $plans {
   foreach item $critical {
     set index [nearest [lindex $item 1] $spots]
     lset direct $index [concat [lindex $direct $index] [list $item]]
+  }
+
+  # A flip-flop's data input stays on the original, so that a shift chain
+  # through cloned registers reads the register that the RTL has. From an
+  # arbitrary state a copy need not equal its original, and the sign-off's
+  # RTL comparison then finds no partner for the whole chain.
+  for {set index 1} {$index < [llength $spots]} {incr index} {
+    foreach list_name {groups direct} {
+      set kept {}
+      foreach item [lindex [set $list_name] $index] {
+        if {[is_register_data [lindex $item 0]]} {
+          lset $list_name 0 [concat [lindex [set $list_name] 0] [list $item]]
+        } else {
+          lappend kept $item
+        }
+      }
+      lset $list_name $index $kept
+    }
   }
 
   set q_net [[$inst findITerm Q] getNet]
