@@ -1,12 +1,13 @@
 # CROSSING REGISTERS
 # Leaf cells and pins that the register port's crossings start from and end
-# on, as synthesis names them (register name plus a cell suffix).
-set cfg_request_level   {u_cfg_port.request_level*}
-set cfg_payload         {u_cfg_port.payload_*}
+# on, as synthesis names them: the name of the register's net in the flattened
+# RTL, plus a cell suffix.
+set cfg_request_level   {core_request_level*}
+set cfg_payload         {core_payload_*}
 set core_request_first  {u_registers.u_request_sync.stage1*/D}
-set core_done_level     {u_registers.done_level*}
+set core_done_level     {core_done_level*}
 set cfg_done_first      {u_cfg_port.u_done_sync.stage1*/D}
-set core_read_data      {u_registers.read_data*}
+set core_read_data      {core_read_data*}
 
 # REGISTER PORT CROSSINGS
 # The request level reaches clk_core through a two-stage synchronizer. The

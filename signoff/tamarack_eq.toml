@@ -90,22 +90,22 @@ reason = "no writable register has a bit above 23 (CODE is 23:0), and unused bit
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_port.request_level"]
+from = ["core_request_level"]
 reason = "register port request level into clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.done_level"]
+from = ["core_done_level"]
 reason = "register port done level into clk_cfg"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_port.payload_we", "u_cfg_port.payload_address", "u_cfg_port.payload_data"]
+from = ["core_payload_we", "core_payload_address", "core_payload_data"]
 reason = "payload held by the cfg side while the request level is high; the core samples it only after its request synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.read_data"]
+from = ["core_read_data"]
 reason = "read data held by the core while the done level is high; the cfg side samples it only after its done synchronizer"
 
 [[crossing]]
