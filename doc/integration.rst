@@ -53,31 +53,101 @@ Physical integration
 --------------------
 
 The macro is a rectangle of 2,079.84 x 1,485.54 um (1.4:1), fixed at RTL
-freeze, with its pins on three sides: ``chip_*`` on
-the west, ``eq_*`` on the east, and the register port, clocks, resets and scan
-on the north. It uses Metal1 to TopMetal1. TopMetal2 is left free for the
-chip's grid. The block's supply pins are its vertical TopMetal1 straps, which
-the chip's TopMetal2 straps must cross and connect to by vias.
+freeze, with its pins on three sides: ``chip_*`` on the west, ``eq_*`` on the
+east, and the register port, clocks, resets and scan on the north. It uses
+Metal1 to TopMetal1. TopMetal2 is left free for the chip's grid. The block's
+supply pins are its vertical TopMetal1 straps, which the chip's TopMetal2
+straps must cross and connect to by vias.
 
-The block's static IR drop is judged with the chip's straps at this pitch,
-which the chip grid must meet or exceed:
+The block's own TopMetal1 straps stand in pairs every 75.6 um, VSS at
+x = 30.88 um and VDD at x = 68.68 um for the first pair, 27 pairs in all, each
+strap 2.2 um wide and running the height of the core.
+
+Power grid
+~~~~~~~~~~
+
+The block's static IR drop was computed with the chip grid below. The chip
+grid must meet or exceed it:
 
 - TopMetal2 straps run east-west, one VDD and one VSS every 200 um.
 - VDD straps lie at y = 100 + 200k um and VSS straps at y = 200 + 200k um
   (k = 0 to 6) from the macro's south edge.
-- Each chip strap joins every block strap of its net that it crosses.
+- Each chip strap joins every block strap of its net that it crosses, with a
+  TopVia2 array over the full crossing (2.2 um by the chip strap's width).
 
-The block's own TopMetal1 straps stand in pairs every 75.6 um, VSS at
-x = 30.88 um and VDD at x = 68.68 um for the first pair, both 2.2 um wide.
+The analysis feeds the block at each crossing as an ideal source on the
+TopMetal1 strap (189 points a net), so the resistance of the chip's straps
+and vias is not in the figure. In run P9 the drop was 0.11 % of the supply (1.38 mV) at 42.2 mW.
+
+Fill
+~~~~
+
+The block's rows are filled with the kit's plain filler cells
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``). The GDS carries no density fill on
+any layer, and the block's densities were not measured against the kit's
+density rules, which the sign-off command does not check. The chip's fill
+must therefore cover the macro area on Activ, GatPoly, Metal1 to Metal5 and
+TopMetal1, drawn on the merged layout so that the fill tool sees the block's
+shapes. The LEF's obstructions are not a reason to leave the area unfilled.
+
+Power
+~~~~~
+
+The block drew 42.2 mW on the bench workload (two users, both lanes busy) in
+run P9, from the sign-off's power analysis at its default corner. That run
+used the netlist before the register-keeping synthesis, whose layout has not
+been completed yet (run record P10).
 
 Views
 -----
 
-The block is handed over as GDS, a LEF abstract, the final Verilog netlist,
-SPEF, an SDC for each mode and a timing model for the slow and the fast
-corner. Each model was written with only its own corner loaded, so the fast
-model carries the fast clock-to-output (``eq_valid`` 1.44 ns against 3.16 ns
-at slow, run P9). The clock ports carry the SDC's input slew but no driving
-cell delay, which the chip's clock tree supplies. The LEF blocks Metal1 to
-TopMetal1 over the macro apart from the lowest 18.27 um, where the block has
-no metal, so chip signals cross it on TopMetal2.
+``make handoff`` gathers the views into ``build/tamarack_eq/handoff/``: the
+GDS, the LEF abstract, the final Verilog netlist, SPEF at maximum RC (slow
+corner) and minimum RC (fast corner), the SDC of each mode and a timing
+model for the slow and the fast corner. The SPEFs are the sign-off run's own
+extraction, and each model is written from the SPEF of its corner in a
+session with only that corner loaded, so the fast model carries the fast
+clock-to-output (``eq_valid`` 1.44 ns against 3.16 ns at slow, run P9, from
+the flow's nominal SPEF).
+
+The models need two allowances at the chip level:
+
+- They carry no on-chip variation. The chip's STA must derate the model's
+  arcs as it derates cells (the block's sign-off timing uses 5 % early and
+  late).
+- The clock ports carry the SDC's input slew but no driving cell, whose
+  delay the chip's clock tree supplies (0.119 ns on clk_core and 0.031 ns on
+  clk_cfg at slow with the SDC's ``sg13g2_buf_4``).
+
+Held to the sign-off timing of run P9 by ``tests/views/check_views.py``
+(models from the nominal SPEF), the fast model agreed within 0.143 ns on
+every arc, and the slow model differed by more than 2 % of the period on
+147 of 435 arcs (hold on ``chip_data`` by up to 0.307 ns, clock-to-output
+by up to 0.339 ns, all optimistic), mainly from the two allowances above.
+The LEF matched the GDS in size, every pin shape and both supply nets.
+
+The LEF blocks Metal1 to TopMetal1 over the macro apart from the lowest
+18.27 um, where the block has no metal, so chip signals cross it on
+TopMetal2.
+
+Scan
+----
+
+Scan is for the tester only. With ``scan_mode`` at 1 the clock gates are
+open and both resets come from their pins. With ``scan_en`` at 1 the eight
+chains shift from ``scan_in[k]`` to ``scan_out[k]``; chains 0 to 6 are
+clocked by clk_core and chain 7 by clk_cfg, both at 25 MHz in shift. In the
+P10 netlist the chains hold 1,230 or 1,231 flip-flops (chains 0 to 6) and 75
+(chain 7) before cloning. The shift mode's constraints are the SDC
+``tamarack_eq_shift.sdc`` of the views.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on clk_cfg (interface
+description, Register port). The host drives ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata`` with ``cfg_req`` and holds them until ``cfg_ack`` rises, then
+drops ``cfg_req`` and waits for ``cfg_ack`` to fall. ``cfg_rdata`` is valid
+while ``cfg_ack`` is high. An access takes about four clk_cfg cycles and three
+clk_core cycles. The port's inputs and outputs are timed with 10 ns budgets
+against clk_cfg.

@@ -12,14 +12,16 @@ P6   c1a0d00, flow 1f8194e     2  route repair      +0.513    0.00   +0.038    0
 P7   c1a0d00, see record       2  sign-off          +0.010    0.00   +0.065    0         0    67,129 cells, 61.5 %
 P8   c1a0d00, flow 9ca4d6d     2  sign-off          +0.133    0.00   +0.044    0         0    67,129 cells, 61.4 %
 P9   c1a0d00, flow 2231a3c     2  sign-off          +0.185    0.00   +0.069    0         0    67,156 cells, 61.4 %
+P10  c1a0d00, flow 91f3879     2  detailed route    -0.050    -0.05  +0.074    0         n/a  68,067 cells, 61.8 %
 ===  ========================  =  ================  ========  =====  ========  ========  ===  ===================================
 
 WNS and hold are the flow's extracted figures (nominal RC) up to P6 and the
 sign-off command's (maximum and minimum RC, 5 % OCV) from P7 on. DRC is the
 router's marker count up to P6 and sign-off's DRC count from P7 on.
 
-Records: `p0_p1_first_synthesis_and_placement.rst`, `p2_two_lanes.rst`,
-`p3_setup_margin.rst`, `p4_clone_clock_tree_global_route.rst`,
-`p5_detail_route_and_repair.rst`, `p6_p8_routing_and_first_signoff.rst`,
-`p9_signoff.rst`. Pictures: `p3_placement.png` (placed), `layout_small.png`
-(routed, run P9).
+WNS, TNS and hold of P10 are the flow's global-route figures (slow setup,
+fast hold); its detailed routing was stopped unconverged (run record P10).
+
+Records, one for each run or group of runs, under the titles that the run
+numbers above name, and the record of the project's own checks. Pictures:
+`p3_placement.png` (placed), `layout_small.png` (routed, run P9).
