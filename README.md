@@ -37,7 +37,7 @@ maximum RC for setup and minimum RC for hold, with 5 % OCV.
 | slew, capacitance, fanout 8 | Liberty limits | no violation (electrical passes) | sign-off, run P9 |
 | register clock-pin slew at typical | <= 150 ps | 111.7 ps | sign-off, run P9 |
 | outline | 1.4:1, fixed | 2,079.84 x 1,485.54 um (1.4001) | sign-off, run P9 |
-| starting utilization | 56 % | 56.04 %, 61.4 % at the end (P9); 56.66 % with the P10 netlist | floorplan check, runs P9 and P10 |
+| starting utilization | 56 % | 56.04 %, 61.4 % at the end (P9); 56.73 % with the current netlist at global placement | floorplan check, run P9 and CI of 76c6e26 |
 | pin sides | chips west, results east, port, clocks, resets north | floorplan check passes | run P9 |
 | layers | Metal1 to TopMetal1 | no signal above TopMetal1 (routing check passes) | sign-off, run P9 |
 | static IR drop, fed at the chip strap crossings | 3 % per rail | 0.11 % (1.38 mV) at 42.2 mW | sign-off, run P9 |
