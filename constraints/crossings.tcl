@@ -1,9 +1,10 @@
 # CROSSING REGISTERS
 # Leaf cells and pins that the register port's crossings start from and end
 # on, as synthesis names them: the name of the register's net in the flattened
-# RTL, plus a cell suffix.
+# RTL, plus a cell suffix. Payload data bits 3 to 0 are named after the slot
+# value that the register block reads from them (cell_slot_value).
 set cfg_request_level   {core_request_level*}
-set cfg_payload         {core_payload_*}
+set cfg_payload         {core_payload_* cell_slot_value*}
 set core_request_first  {u_registers.u_request_sync.stage1*/D}
 set core_done_level     {core_done_level*}
 set cfg_done_first      {u_cfg_port.u_done_sync.stage1*/D}

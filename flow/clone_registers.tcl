@@ -220,8 +220,45 @@ proc load_point {load} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
+# A macro that stands against a core edge can only be passed round its other
+# end, so two points on either side of it are as far apart as that detour.
+# Copies then serve the loads on one side of the tap store each, and only
+# their data inputs cross it.
+set core_box [$block getCoreArea]
+set edge_gap [expr {20 * [$block getDbUnitsPerMicron]}]
+set detours {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend detours [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+    [expr {[$box xMin] - [$core_box xMin] > $edge_gap}] [expr {[$core_box xMax] - [$box xMax] > $edge_gap}] \
+    [expr {[$box yMin] - [$core_box yMin] > $edge_gap}] [expr {[$core_box yMax] - [$box yMax] > $edge_gap}]]
+}
+
+proc detour {low high a_across b_across open_low open_high} {
+  set best ""
+  if {$open_low} { set best [expr {2.0 * (min($a_across, $b_across) - $low)}] }
+  if {$open_high} {
+    set other [expr {2.0 * ($high - max($a_across, $b_across))}]
+    if {$best eq "" || $other < $best} { set best $other }
+  }
+  return [expr {$best eq "" ? 0.0 : $best}]
+}
+
 proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+  global detours
+  lassign $a ax ay
+  lassign $b bx by
+  set length [expr {abs($ax - $bx) + abs($ay - $by)}]
+  foreach box $detours {
+    lassign $box x1 y1 x2 y2 open_west open_east open_south open_north
+    if {min($ay, $by) < $y1 && max($ay, $by) > $y2 && min($ax, $bx) > $x1 && max($ax, $bx) < $x2} {
+      set length [expr {$length + [detour $x1 $x2 $ax $bx $open_west $open_east]}]
+    } elseif {min($ax, $bx) < $x1 && max($ax, $bx) > $x2 && min($ay, $by) > $y1 && max($ay, $by) < $y2} {
+      set length [expr {$length + [detour $y1 $y2 $ay $by $open_south $open_north]}]
+    }
+  }
+  return $length
 }
 
 # SELECTION
@@ -266,6 +303,29 @@ foreach inst $registers {
   }
   set clones [expr {min($clone_copies_max - 1, max(1, ([llength $shared] + $clone_fanout - 1) / $clone_fanout))}]
   dict set plans $inst [list $critical $shared $clones]
+}
+
+# NEXT-STATE CONES
+# Gates in the data input cone of a register that gets copies keep reading
+# the original. A copy is then loaded from the same function of the same
+# registers as its original, and the sign-off's RTL comparison can pair it.
+# The one-hot sequencing register failed that comparison when its own
+# next-state gates read its copies.
+set data_cone {}
+set pending [lmap inst [dict keys $plans] { $inst findITerm D }]
+while {[llength $pending]} {
+  set pending [lassign $pending iterm]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    if {[dict exists $data_cone $inst] || [$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    dict set data_cone $inst 1
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} { lappend pending $input }
+    }
+  }
 }
 
 # LOAD GROUPS
@@ -443,12 +503,14 @@ dict for {inst plan} $plans {
   # A flip-flop's data input stays on the original, so that a shift chain
   # through cloned registers reads the register that the RTL has. From an
   # arbitrary state a copy need not equal its original, and the sign-off's
-  # RTL comparison then finds no partner for the whole chain.
+  # RTL comparison then finds no partner for the whole chain. The gates of
+  # the matched registers' next-state cones stay on it for the same reason.
   for {set index 1} {$index < [llength $spots]} {incr index} {
     foreach list_name {groups direct} {
       set kept {}
       foreach item [lindex [set $list_name] $index] {
-        if {[is_register_data [lindex $item 0]]} {
+        set load [lindex $item 0]
+        if {[is_register_data $load] || ([string match *dbITerm $load] && [dict exists $data_cone [$load getInst]])} {
           lset $list_name 0 [concat [lindex [set $list_name] 0] [list $item]]
         } else {
           lappend kept $item

@@ -84,7 +84,11 @@ initialize_floorplan -site CoreSite \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+# TopMetal1 on its width plus spacing, 3.28 um. On the kit's own pitch of
+# 2.28 um two neighbouring tracks can't both be used, so the global router
+# counted half as many tracks again as there are over the tap store, and the
+# detailed router was left with shorts between nets that cross it.
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # MACROS

@@ -100,7 +100,7 @@ reason = "register port done level into clk_cfg"
 
 [[crossing]]
 scheme = "qualified"
-from = ["core_payload_we", "core_payload_address", "core_payload_data"]
+from = ["core_payload_we", "core_payload_address", "core_payload_data", "cell_slot_value"]
 reason = "payload held by the cfg side while the request level is high; the core samples it only after its request synchronizer"
 
 [[crossing]]
