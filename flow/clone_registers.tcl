@@ -191,8 +191,10 @@ proc can_end {inst previous} {
 set chains_before [trace_chains $block $scan_chains]
 
 # REGISTERS
-# Window, tap and sequencing registers of the FIR, found by name.
-set clone_patterns {u_fir.*window* u_fir.*taps* u_fir.*sequence*}
+# Every flip-flop of the FIR and the tap store is a candidate: the window,
+# tap and sequencing registers with the lanes' own pipeline, which the rule
+# below then leaves alone.
+set clone_patterns {u_fir.* u_tap_store.*}
 set registers {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm D] eq "NULL" || [$inst findITerm Q] eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
@@ -833,13 +835,33 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     [llength [lindex $chains_before $index]] [llength [lindex $chains_after $index]]]
 }
 puts $report ""
-puts $report "ALL MATCHED REGISTERS BEFORE CLONING"
-puts $report [format "%-58s %6s %8s" register fanout slack]
-set rows [lmap inst $registers {
-  list [string map {\\ {}} [$inst getName]] [dict get $fanout_before $inst] [format_slack [dict get $slack_before $inst]]
-}]
+puts $report "EVERY CANDIDATE"
+puts $report [format "%-58s %6s %8s %8s  %s" register fanout before after decision]
+set rows {}
+foreach inst $registers {
+  set name [string map {\\ {}} [$inst getName]]
+  set fanout [dict get $fanout_before $inst]
+  set slack [dict get $slack_before $inst]
+  if {[dict exists $copies_of $inst]} {
+    set worst ""
+    foreach copy [dict get $copies_of $inst] {
+      set copy_slack [cone_slack $copy]
+      if {$worst eq "" || ($copy_slack ne "" && $copy_slack < $worst)} { set worst $copy_slack }
+    }
+    set decision "[llength [dict get $copies_of $inst]] copies"
+  } else {
+    set worst [cone_slack $inst]
+    set loads [llength [functional_loads $inst]]
+    if {$loads < $clone_loads_min} {
+      set decision "left, $loads functional loads"
+    } else {
+      set decision "left, $loads functional loads, slack [format_slack $slack]"
+    }
+  }
+  lappend rows [list $name $fanout [format_slack $slack] [format_slack $worst] $decision]
+}
 foreach row [lsort -integer -decreasing -index 1 [lsort -dictionary -index 0 $rows]] {
-  puts $report [format "%-58s %6d %8s" {*}$row]
+  puts $report [format "%-58s %6d %8s %8s  %s" {*}$row]
 }
 close $report
 
