@@ -271,8 +271,7 @@ RESET_NETLIST ?=
 .PHONY: scan-check reset-check view-check signoff
 
 # The view check holds the hand-off views to the layout and the full sign-off
-# run. It is not part of the signoff target, since the models carry no OCV
-# derate (see the integration notes).
+# run.
 view-check:
 	$(PYTHON) tests/views/check_views.py --views $(HANDOFF) --signoff $(SIGNOFF_OUT)/full --out $(REPORTS)/view_check
 
@@ -294,6 +293,7 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_OUT)/full.log; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/full.log || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory view-check || status=1; \
 	$(MAKE) --no-print-directory scan-check NETLIST=$(BUILD)/final.v SCAN_CHAINS=$(BUILD)/6_clone_scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=final || status=1; \

@@ -107,24 +107,84 @@ corner) and minimum RC (fast corner), the SDC of each mode and a timing
 model for the slow and the fast corner. The SPEFs are the sign-off run's own
 extraction, and each model is written from the SPEF of its corner in a
 session with only that corner loaded, so the fast model carries the fast
-clock-to-output (``eq_valid`` 1.44 ns against 3.16 ns at slow, run P9, from
-the flow's nominal SPEF).
+clock-to-output (``eq_valid`` 1.53 ns against 3.45 ns at slow, P9 layout).
 
-The models need two allowances at the chip level:
+Timing models
+~~~~~~~~~~~~~
 
-- They carry no on-chip variation. The chip's STA must derate the model's
-  arcs as it derates cells (the block's sign-off timing uses 5 % early and
-  late).
-- The clock ports carry the SDC's input slew but no driving cell, whose
-  delay the chip's clock tree supplies (0.119 ns on clk_core and 0.031 ns on
-  clk_cfg at slow with the SDC's ``sg13g2_buf_4``).
+Each model gives the port arcs that the block's sign-off times, counted from
+the clock edge at the block's clock pins:
 
-Held to the sign-off timing of run P9 by ``tests/views/check_views.py``
-(models from the nominal SPEF), the fast model agreed within 0.143 ns on
-every arc, and the slow model differed by more than 2 % of the period on
-147 of 435 arcs (hold on ``chip_data`` by up to 0.307 ns, clock-to-output
-by up to 0.339 ns, all optimistic), mainly from the two allowances above.
-The LEF matched the GDS in size, every pin shape and both supply nets.
+- OCV is included. The model writer in OpenSTA times without any derate, so
+  the flow times every port arc again with the sign-off's derates (5 % early
+  and late on cells and nets) and without them. Each setup and hold arc is
+  moved by the difference, and each clock-to-output table is scaled by the
+  ratio (1.05 on every path, since the whole path is late).
+- The block's own clock tree is included in every arc. The ``min_clock_tree_path``
+  and ``max_clock_tree_path`` arcs of the clock pins are nominal (1.87 and
+  2.52 ns on ``clk_core`` at slow).
+- The delay of the SDC's driving cell on the clock ports is not included
+  (``sg13g2_buf_4``, 0.13 ns on ``clk_core`` and 0.03 ns on ``clk_cfg`` at
+  slow, nominal). The clock pins keep its slew (0.212 ns on ``clk_core`` at
+  slow), at which every arc is taken.
+- The clock-to-output tables are indexed by the load on the port, but the
+  writer counts the SDC's 0.020 pF on top of the index, and the index takes
+  the place of the port net's own wire. The table at each port's wire
+  capacitance (2.4 to 8.6 fF) equals the sign-off's delay with the SDC's
+  load, so read at the chip's load a table is pessimistic by 11 to 18 fF of
+  load (0.03 to 0.10 ns at slow).
+
+The chip's STA must therefore:
+
+- Supply the clock arrival at ``clk_core`` and ``clk_cfg`` from its own tree,
+  which drives the pins' capacitance (0.125 pF on ``clk_core``).
+- Not derate the block's arcs again. A derate of 1.0, early and late, on the
+  block instance overrides the chip's own.
+- Take the hold checks at the block's outputs from an earlier arrival than the
+  model's table, which is the late one. The sign-off's earliest arrival lies up
+  to 0.41 ns below the table on ``eq_*`` at slow and 0.18 ns at fast, 0.20 and
+  0.08 ns on ``cfg_*``, and 0.45 and 0.19 ns on ``scan_out[*]``. A single
+  table per arc cannot carry both.
+
+``tests/views/check_views.py`` holds both models to the sign-off's own port
+timing, arc by arc, within 2 % of the clock period. It times the sign-off's
+session with the clock ports' driving cells replaced by their slews, so that
+its figures also start at the clock pins. The figures below are from the P9
+layout with the sign-off parasitics and the functional constraints that the
+P9 sign-off read, not from the final layout. The first row is the models
+without OCV against the check's earlier figures, which still held the clock
+driving cell's delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Models, check
+     - Slow, arcs beyond 2 %
+     - Slow, largest difference
+     - Fast, arcs beyond 2 %
+     - Fast, largest difference
+   * - without OCV, earlier check
+     - 146 of 435
+     - -0.293 ns (``scan_in[0]`` hold)
+     - 0 of 435
+     - -0.105 ns (``scan_in[0]`` hold)
+   * - without OCV, present check
+     - 2 of 435
+     - -0.196 ns (``chip_valid`` setup)
+     - 0 of 435
+     - -0.078 ns (``chip_valid`` setup)
+   * - with OCV, present check
+     - 0 of 435
+     - +0.098 ns (``scan_out[4]`` clock-to-output)
+     - 0 of 435
+     - +0.040 ns (``scan_out[4]`` clock-to-output)
+
+A negative difference is optimistic. With OCV the setup and hold arcs agree
+within 0.001 ns, because the flow corrects them by the same timing that the
+check repeats, so that agreement is no independent test of those arcs. The
+clock-to-output arcs are 0.027 to 0.098 ns above the sign-off at slow and
+0.016 to 0.040 ns at fast, which is the writer's extra load described above.
+In the same run the LEF matched the GDS in size, every pin shape and both supply nets.
 
 The LEF blocks Metal1 to TopMetal1 over the macro apart from the lowest
 18.27 um, where the block has no metal, so chip signals cross it on

@@ -232,6 +232,23 @@ proc other {side} { expr {$side eq "max" ? "min" : "max"} }
 emit worst max [ns [sta::worst_slack_cmd max]]
 emit worst min [ns [sta::worst_slack_cmd min]]
 
+# CLOCK PORTS
+# OpenSTA puts the delay of a port's driving cell on the port's net arcs and
+# leaves the port's own arrival at the clock edge. The driving cell of each
+# clock port is therefore replaced by the slew that it gives there, as in the
+# model, so that the clock paths below start at the port.
+foreach clock [all_clocks] {
+  foreach pin [$clock sources] {
+    if {![$pin is_top_level_port]} { continue }
+    set port [get_ports [get_full_name $pin]]
+    set rise [get_property $port slew_max_rise]
+    set fall [get_property $port slew_max_fall]
+    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL [sta::parse_rise_fall_flags {}] all
+    set_input_transition -rise $rise $port
+    set_input_transition -fall $fall $port
+  }
+}
+
 # CLOCK OF A PATH
 # The tag names the clock and its source edge after the scene (12 default ^max clk_core ^ ...).
 proc path_clock {path} {
@@ -241,7 +258,8 @@ proc path_clock {path} {
   list $clock [expr {$mark eq "^" ? "rise" : "fall"}]
 }
 
-# The arrival at the clock port itself, which holds the driving cell's delay.
+# The arrival at the clock port itself, the clock's edge since its driving
+# cell is gone.
 proc clock_pin_arrival {pass clock edge side} {
   set key $pass,[sta::get_name $clock],$edge,$side
   if {![info exists ::clock_pin($key)]} {
