@@ -206,6 +206,19 @@ best stage                1.557 ns            1.359 ns
 spread                    1.033 ns            0.993 ns
 ========================  ==================  ==================
 
+View check
+~~~~~~~~~~
+
+``tests/views/check_views.py`` holds the slow and fast timing models to the
+sign-off's port timing within 2 % of the clock period, and the LEF to the
+GDS. It was run on the P9 layout with the sign-off SPEFs and the functional
+constraints that the P9 sign-off read. On the models written before the
+OCV correction in ``flow/views.tcl`` it failed 2 slow setup arcs (worst
+``chip_valid`` rise, 0.196 ns), and before its own fix, which takes the clock
+driving cell out of the sign-off side as the model does, it failed 146 of
+435 slow arcs. On the corrected models it passes at both corners (largest
+difference 0.098 ns, ``scan_out[4]`` clock-to-output at slow).
+
 Open points
 -----------
 

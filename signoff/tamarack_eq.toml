@@ -78,11 +78,6 @@ reason = "the flow replaces the flip-flops by scan flip-flops and stitches the c
 
 # REGISTER MAP
 [[allow]]
-what = "constant_output"
-names = ["cfg_rdata[29]", "cfg_rdata[31]"]
-reason = "no register has a bit 29 or 31 that can be 1: the widest register is ID (0x54455131), whose bits 29 and 31 are 0, and unused bits read 0"
-
-[[allow]]
 what = "unread_input"
 names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no writable register has a bit above 23 (CODE is 23:0), and unused bits are ignored on write"
