@@ -203,10 +203,17 @@ $(REPORTS)/%_timing.txt: $(BUILD)/%.odb flow/report_timing.tcl $(FLOW_COMMON) $(
 	STAGE=$* $(call run,$(OPENROAD) -no_init -exit flow/report_timing.tcl,$(LOGS)/$*_timing.log)
 	@head -5 $@
 
+# Every flip-flop's RTL names, from the front end of synthesis, by which the
+# solver table finds each stage's registers.
+$(BUILD)/register_aliases.txt: $(DESIGN_JSON) $(RTL_FILES) flow/register_aliases.tcl flow/register_aliases.py flow/register_names.py
+	@mkdir -p $(LOGS)
+	ALIAS_JSON=$(BUILD)/register_aliases.json ALIAS_FILE=$@ \
+	  $(call run,$(YOSYS) -c flow/register_aliases.tcl,$(LOGS)/register_aliases.log)
+
 SOLVER_STAGE ?= final
 SOLVER_SPEF ?=
-solver-slack: $(BUILD)/$(SOLVER_STAGE).odb
-	STAGE=$(SOLVER_STAGE) SPEF_FILE=$(SOLVER_SPEF) $(OPENROAD) -no_init -exit flow/solver_slack.tcl > $(LOGS)/$(SOLVER_STAGE)_solver_slack.log 2>&1; \
+solver-slack: $(BUILD)/$(SOLVER_STAGE).odb $(BUILD)/register_aliases.txt
+	ALIAS_FILE=$(BUILD)/register_aliases.txt STAGE=$(SOLVER_STAGE) SPEF_FILE=$(SOLVER_SPEF) $(OPENROAD) -no_init -exit flow/solver_slack.tcl > $(LOGS)/$(SOLVER_STAGE)_solver_slack.log 2>&1; \
 	  status=$$?; cat $(REPORTS)/$(SOLVER_STAGE)_solver_slack.txt; tail -3 $(LOGS)/$(SOLVER_STAGE)_solver_slack.log; exit $$status
 
 # Utilization at the start is the floorplan check's, at the end the final

@@ -64,7 +64,7 @@ if {$spef ne ""} {
 
 # SOLVER STAGES
 # Every arithmetic stage of the solver RTL. The two butterflies serve both
-# transforms. Registers are named stage<k>_<what> within their unit.
+# transforms. Registers are named stage<k>_<what> within their unit in the RTL.
 set stages {
   u_solver.u_butterfly0 1 "butterfly 0 sum, difference, twiddle"
   u_solver.u_butterfly0 2 "butterfly 0 twiddle product"
@@ -83,14 +83,46 @@ set stages {
   u_solver              1 "tap rounding, saturation"
 }
 
+# A register belongs to the stage that one of its RTL names gives. A stage
+# register that drives a port of its unit can carry the port's name in the
+# netlist, so the names come from the list of every flip-flop's aliases.
+if {![info exists ::env(ALIAS_FILE)] || ![file isfile $::env(ALIAS_FILE)]} {
+  puts "FAIL the register alias list is missing"
+  puts "SOLVER SLACK FAIL"
+  exit 1
+}
+set stage_of {}
+set listing [open $::env(ALIAS_FILE)]
+while {[gets $listing line] >= 0} {
+  set aliases [lassign $line cell]
+  set keys {}
+  foreach alias $aliases {
+    if {[regexp {^(u_solver.*?)\.stage([0-9]+)_} $alias -> unit index]} { lappend keys [list $unit $index] }
+  }
+  set keys [lsort -unique $keys]
+  if {[llength $keys] > 1} { lappend problems "$cell has names of several stages: $aliases" }
+  if {[llength $keys]} { dict set stage_of $cell [lindex $keys 0] }
+}
+close $listing
+if {![dict size $stage_of]} { lappend problems "no register of the alias list is a solver stage register" }
+
+proc stage_key {pin} {
+  set name [string map {\\ {}} [get_full_name $pin]]
+  set cell [string range $name 0 [expr {[string last / $name] - 1}]]
+  if {[dict exists $::stage_of $cell]} { return [dict get $::stage_of $cell] }
+  return ""
+}
+
 set registers {}
 set endpoints {}
-foreach pin [get_pins -quiet {u_solver*/D}] {
-  set name [string map {\\ {}} [get_full_name $pin]]
-  if {![regexp {^(u_solver.*?)[./]stage([0-9]+)_} $name -> unit index]} continue
-  set key [list [string map {/ .} $unit] $index]
+foreach pin [get_pins -quiet */D] {
+  set key [stage_key $pin]
+  if {$key eq ""} continue
   dict incr registers $key
   lappend endpoints $pin
+}
+if {[llength $endpoints] != [dict size $stage_of]} {
+  lappend problems "[dict size $stage_of] stage registers listed, [llength $endpoints] found in the netlist"
 }
 foreach key [dict keys $registers] {
   set listed 0
@@ -110,8 +142,7 @@ if {[llength $endpoints]} {
                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set pin [string map {\\ {}} [get_full_name [$path pin]]]
     dict set timed_pins $pin 1
-    regexp {^(u_solver.*?)[./]stage([0-9]+)_} $pin -> unit index
-    set key [list [string map {/ .} $unit] $index]
+    set key [stage_key [$path pin]]
     set slack [expr {[$path slack] * 1e9}]
     dict incr timed $key
     if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
@@ -127,8 +158,7 @@ set untimed {}
 foreach pin $endpoints {
   set name [string map {\\ {}} [get_full_name $pin]]
   if {[dict exists $timed_pins $name]} continue
-  regexp {^(u_solver.*?)[./]stage([0-9]+)_} $name -> unit index
-  set key [list [string map {/ .} $unit] $index]
+  set key [stage_key $pin]
   set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
   if {[llength $driver] == 1 && [string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
     dict incr tied $key

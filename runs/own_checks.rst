@@ -206,6 +206,20 @@ best stage                1.557 ns            1.359 ns
 spread                    1.033 ns            0.993 ns
 ========================  ==================  ==================
 
+Solver stage registers by their RTL names
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the register-keeping netlist a stage register that drives a port of its
+unit takes the port's name when that name is the smaller one, so on P11 the
+table found no register for the butterflies' third stages and the tap
+rounding, and only 6 of 86 in the bin unit's fifth (spread 6.769 ns, FAIL).
+The script now reads the list of every flip-flop's RTL names, written by
+``flow/register_aliases.tcl`` from the front end of synthesis, and groups
+the registers by the ``stage<k>_`` name among them. On P11 it then passes
+(15 of 15 stages, spread 1.266 ns). With the list's fifth-stage names taken
+out it fails (stage 5 of the bin unit has no register), and without the list
+it fails.
+
 View check
 ~~~~~~~~~~
 

@@ -13,6 +13,7 @@ P7   c1a0d00, see record       2  sign-off          +0.010    0.00   +0.065    0
 P8   c1a0d00, flow 9ca4d6d     2  sign-off          +0.133    0.00   +0.044    0         0    67,129 cells, 61.4 %
 P9   c1a0d00, flow 2231a3c     2  sign-off          +0.185    0.00   +0.069    0         0    67,156 cells, 61.4 %
 P10  c1a0d00, flow 91f3879     2  detailed route    -0.050    -0.05  +0.074    0         n/a  68,067 cells, 61.8 %
+P11  c1a0d00, flow 0b06545     2  sign-off          +0.046    0.00   +0.086    0         0    68,519 cells, 61.9 %
 ===  ========================  =  ================  ========  =====  ========  ========  ===  ===================================
 
 WNS and hold are the flow's extracted figures (nominal RC) up to P6 and the
