@@ -352,6 +352,35 @@ Stage structure
   window       1     array read, rnd(w_a, 2), saturation to 10 bits
   ============ ===== ======================================================
 
+Stage slack
+  The worst setup slack of each stage at the slow corner, on the sign-off's
+  maximum-RC extraction with 5 % OCV, from run P11 (``make solver-slack`` on
+  the final layout). Every stage lies within 1.5 ns of the worst one.
+
+  ============ ===== ===================================== ==========
+  unit         stage worst endpoint                        slack (ns)
+  ============ ===== ===================================== ==========
+  butterfly 0  1     ``stage1_difference_re[11]``          0.927
+  butterfly 0  2     ``stage2_imag_sum[12]``               1.575
+  butterfly 0  3     ``butterfly_bank0[22]``               1.078
+  butterfly 1  1     ``stage1_difference_im[11]``          0.655
+  butterfly 1  2     ``stage2_imag_sum[14]``               1.628
+  butterfly 1  3     ``butterfly_bank0[42]``               1.247
+  bin unit     1     ``stage1_square_sum[82]``             0.362
+  bin unit     2     ``seed_index[4]``                     0.470
+  bin unit     3     ``stage3_product_sum[11]``            0.794
+  bin unit     4     ``stage4_reciprocal_sum[16]``         0.888
+  bin unit     5     ``g_weight[3].u_booth.a[15]``         1.063
+  bin unit     6     ``stage6_weight_sum[18]``             1.125
+  bin unit     7     ``stage7_weight[123]``                0.973
+  bin unit     8     ``stage8_weight[42]``                 1.392
+  window       1     ``tap_write_data[15]``                0.663
+  ============ ===== ===================================== ==========
+
+  The spread is 1.266 ns (0.362 to 1.628 ns). A register that drives a port
+  of its unit is named after the port in the netlist (``butterfly_bank0`` for
+  a butterfly's third stage, ``tap_write_data`` for the window's rounding).
+
 FIR
 ---
 

@@ -25,4 +25,4 @@ fast hold); its detailed routing was stopped unconverged (run record P10).
 
 Records, one for each run or group of runs, under the titles that the run
 numbers above name, and the record of the project's own checks. Pictures:
-`p3_placement.png` (placed), `layout_small.png` (routed, run P9).
+`p3_placement.png` (placed), `layout_small.png` (routed, run P11).
