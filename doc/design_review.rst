@@ -87,7 +87,7 @@ Plan review
      - medium
      - Two stages per multiplier, boundaries cut by delay.
      - solver stage slack table (``make solver-slack``), which ``make signoff``
-       runs on the final layout; a spread of 1.033 ns in run P9
+       runs on the final layout; a spread of 1.266 ns in release 1.0 (run P12)
    * - 8
      - A 1.398 core with 17.5 um margins gives a 1.388 die, outside 1.39 to
        1.41.
@@ -101,7 +101,7 @@ Plan review
      - Hold repaired at both corners; room for delay cells in front of the
        macro pins.
      - stage reports from the clock tree on (hold at the SRAM inputs per
-       corner); sign-off hold of run P9 (+0.069 ns at fast, SRAM inputs
+       corner); sign-off hold of run P12 (+0.086 ns at fast, SRAM inputs
        included)
    * - 10
      - A single path at delay 14 falls outside the 12-tap window, so the user's

@@ -77,7 +77,8 @@ grid must meet or exceed it:
 
 The analysis feeds the block at each crossing as an ideal source on the
 TopMetal1 strap (189 points a net), so the resistance of the chip's straps
-and vias is not in the figure. In run P9 the drop was 0.11 % of the supply (1.38 mV) at 42.2 mW.
+and vias is not in the figure. In release 1.0 (runs P11 and P12) the drop was 0.16 % of the supply on VDD
+(1.89 mV) and 0.12 % on VSS, at 42.5 mW.
 
 Fill
 ~~~~
@@ -93,10 +94,9 @@ shapes. The LEF's obstructions are not a reason to leave the area unfilled.
 Power
 ~~~~~
 
-The block drew 42.2 mW on the bench workload (two users, both lanes busy) in
-run P9, from the sign-off's power analysis at its default corner. That run
-used the netlist before the register-keeping synthesis, whose layout has not
-been completed yet (run record P10).
+The block drew 42.5 mW on the bench workload (two users, both lanes busy) in
+release 1.0 (runs P11 and P12), from the sign-off's power analysis at the
+typical corner (1.2 V, 25 C) with the workload's own activity.
 
 Views
 -----
@@ -149,11 +149,12 @@ The chip's STA must therefore:
 ``tests/views/check_views.py`` holds both models to the sign-off's own port
 timing, arc by arc, within 2 % of the clock period. It times the sign-off's
 session with the clock ports' driving cells replaced by their slews, so that
-its figures also start at the clock pins. The figures below are from the P9
-layout with the sign-off parasitics and the functional constraints that the
-P9 sign-off read, not from the final layout. The first row is the models
-without OCV against the check's earlier figures, which still held the clock
-driving cell's delay.
+its figures also start at the clock pins. The first three rows below are from the P9
+layout with its sign-off parasitics and the functional constraints that the
+P9 sign-off read. The first row is the models without OCV against the
+check's earlier figures, which still held the clock driving cell's delay.
+The last row is release 1.0, from the view check inside ``make signoff`` of
+run P12, which compared 439 arcs.
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +179,11 @@ driving cell's delay.
      - +0.098 ns (``scan_out[4]`` clock-to-output)
      - 0 of 435
      - +0.040 ns (``scan_out[4]`` clock-to-output)
+   * - release 1.0, run P12
+     - 0 of 439
+     - +0.091 ns (``scan_out[4]`` clock-to-output)
+     - 0 of 439
+     - +0.038 ns (``scan_out[4]`` clock-to-output)
 
 A negative difference is optimistic. With OCV the setup and hold arcs agree
 within 0.001 ns, because the flow corrects them by the same timing that the
@@ -196,9 +202,9 @@ Scan
 Scan is for the tester only. With ``scan_mode`` at 1 the clock gates are
 open and both resets come from their pins. With ``scan_en`` at 1 the eight
 chains shift from ``scan_in[k]`` to ``scan_out[k]``; chains 0 to 6 are
-clocked by clk_core and chain 7 by clk_cfg, both at 25 MHz in shift. In the
-P10 netlist the chains hold 1,230 or 1,231 flip-flops (chains 0 to 6) and 75
-(chain 7) before cloning. The shift mode's constraints are the SDC
+clocked by clk_core and chain 7 by clk_cfg, both at 25 MHz in shift. In release
+1.0 the chains hold 1,239 or 1,240 flip-flops (chains 0 to 6, clones
+included) and 75 (chain 7). The shift mode's constraints are the SDC
 ``tamarack_eq_shift.sdc`` of the views.
 
 Register port

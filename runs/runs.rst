@@ -14,11 +14,15 @@ P8   c1a0d00, flow 9ca4d6d     2  sign-off          +0.133    0.00   +0.044    0
 P9   c1a0d00, flow 2231a3c     2  sign-off          +0.185    0.00   +0.069    0         0    67,156 cells, 61.4 %
 P10  c1a0d00, flow 91f3879     2  detailed route    -0.050    -0.05  +0.074    0         n/a  68,067 cells, 61.8 %
 P11  c1a0d00, flow 0b06545     2  sign-off          +0.046    0.00   +0.086    0         0    68,519 cells, 61.9 %
+P12  c1a0d00, flow 215675c     2  sign-off, clean   +0.046    0.00   +0.086    0         0    68,519 cells, 61.9 %
 ===  ========================  =  ================  ========  =====  ========  ========  ===  ===================================
 
 WNS and hold are the flow's extracted figures (nominal RC) up to P6 and the
 sign-off command's (maximum and minimum RC, 5 % OCV) from P7 on. DRC is the
 router's marker count up to P6 and sign-off's DRC count from P7 on.
+
+P12 is ``make signoff`` from a fresh clone, release 1.0; its layout equals
+P11's file for file.
 
 WNS, TNS and hold of P10 are the flow's global-route figures (slow setup,
 fast hold); its detailed routing was stopped unconverged (run record P10).

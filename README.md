@@ -8,20 +8,22 @@ circulant solve with a fixed latency, and filters the user's chips with it on
 one lane per user. It runs at 122.88 MHz with five kit SRAMs (four 512x64 for
 the chip buffer, one 256x48 for the taps) and a 50 MHz register port.
 
-![routed layout, run P11](runs/layout_small.png)
+![routed layout of release 1.0, runs P11 and P12](runs/layout_small.png)
 
-The design is **not signed off** yet. Run P11 (flow 0b06545) routed the
-register-keeping netlist clean, and its full sign-off run passed every check
-but `structure`, which failed only on an allow entry that matched nothing;
-with the entry removed the check passed on the same layout. A `make signoff`
-from a fresh clone of 215675c with an empty build folder (run P12) is the
-rebuild that can sign the design off; its verdict is not in yet.
+The design is **signed off**. `make signoff` from a fresh clone of commit
+215675c with an empty build folder (run P12) rebuilt every result from the
+RTL, gave SIGNOFF PASS (30 checks, the record check against run P11's
+figures included) and passed every script of our own. Its layout equals the
+working build P11 file for file. Release 1.0 is commit 215675c: on the same
+clean clone, `signoff run signoff/tamarack_eq.toml --release` gave
+SIGNOFF PASS with the release bars (run record P12).
 
 ## Targets and results
 
 Layout figures come from the sign-off run of P11 (flow 0b06545, run record
-P11, figures in `runs/signoff.csv`), whose layout the clean rebuild P12
-reproduced byte for byte. Timing is extracted, at maximum RC for setup and
+P11, figures in `runs/signoff.csv`), whose layout the clean rebuild P12 of
+release 1.0 (commit 215675c) reproduced file for file, with the same
+figures. Timing is extracted, at maximum RC for setup and
 minimum RC for hold, with 5 % OCV.
 
 | target | required | measured | source |
@@ -69,7 +71,9 @@ Closed:
   full sign-off run passed but `structure`, whose only failure was an allow
   entry that no longer matched anything. The entry was removed and
   `signoff run --only structure` passed on the same layout.
-- The project's own scripts on P11, each seen to fail on a damaged input
+- The clean rebuild P12: `make signoff` from a fresh clone of 215675c gave
+  SIGNOFF PASS and passed every own script, with the same figures as P11.
+- The project's own scripts on P11 and P12, each seen to fail on a damaged input
   (run record of the own checks): scan shift through all eight chains,
   four-state reset, floorplan and scan check, solver stage slack on the
   sign-off's parasitics, utilization and the view check.
@@ -77,7 +81,10 @@ Closed:
   sign-off's OCV and agree with its port timing within 2 % of the period.
 
 Open:
-- The clean rebuild P12 and release 1.0. `signoff/pending` is empty.
+- `signoff/pending` is empty. The front end of synthesis stands twice, in
+  `flow/synth.tcl` and in `flow/register_aliases.tcl`, which must give the
+  same register names; a shared file would change the released synthesis
+  script, so it was left for a later change.
 - DRC density is not checked by the sign-off command, the block carries no
   density fill, and the kit's SRAMs are black boxes in LVS.
 - Setup at slow has 46 ps of margin, on a path from lane 1's selected taps,
