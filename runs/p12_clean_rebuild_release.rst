@@ -35,6 +35,8 @@ byte for byte: ``1_synth.v``, ``2_floorplan.odb`` to ``6_clone.odb``,
 and structure records (223 of 8,109,914 records). The rebuild
 therefore reproduces the layout of P11, and the figures of the README and
 of run record P11 are the rebuild's own.
+The cloning stage's report, with the whole table of candidates, equals
+P11's (``runs/p11_clone_registers.txt``).
 
 ==============================  ============================================
 step of make signoff            result
@@ -53,6 +55,31 @@ solver stage slack              SOLVER SLACK PASS, spread 1.266 ns, 15 of
                                 15 stages
 utilization                     56.73 % at the start, 61.9 % at the end
 ==============================  ============================================
+
+Solver stage table
+------------------
+
+``make solver-slack`` inside ``make signoff``, on the sign-off's maximum-RC
+SPEF at the slow corner with 5 % OCV::
+
+    unit                   stage  step                                  registers  timed tied slack (ns)  worst endpoint
+    u_solver.u_butterfly0      1  butterfly 0 sum, difference, twiddle         87     87    0      0.927  u_solver.u_butterfly0.stage1_difference_re[11]$_DFF_P_/D
+    u_solver.u_butterfly0      2  butterfly 0 twiddle product                 129    121    8      1.575  u_solver.u_butterfly0.stage2_imag_sum[12]$_DFF_P_/D
+    u_solver.u_butterfly0      3  butterfly 0 rounding, saturation             48     48    0      1.078  u_solver.butterfly_bank0[22]$_DFF_P_/D
+    u_solver.u_butterfly1      1  butterfly 1 sum, difference, twiddle         87     87    0      0.655  u_solver.u_butterfly1.stage1_difference_im[11]$_DFF_P_/D
+    u_solver.u_butterfly1      2  butterfly 1 twiddle product                 129    121    8      1.628  u_solver.u_butterfly1.stage2_imag_sum[14]$_DFF_P_/D
+    u_solver.u_butterfly1      3  butterfly 1 rounding, saturation             48     48    0      1.247  u_solver.butterfly_bank0[42]$_DFF_P_/D
+    u_solver.u_bin_unit        1  squares                                     184    148   36      0.362  u_solver.u_bin_unit.stage1_square_sum[82]$_DFF_P_/D
+    u_solver.u_bin_unit        2  noise sum, normalization                     21     21    0      0.470  u_solver.u_bin_unit.seed_index[4]$_DFF_P_/D
+    u_solver.u_bin_unit        3  seed table, Newton product                   72     65    7      0.794  u_solver.u_bin_unit.stage3_product_sum[11]$_DFF_P_/D
+    u_solver.u_bin_unit        4  Newton correction, reciprocal               118    113    5      0.888  u_solver.u_bin_unit.stage4_reciprocal_sum[16]$_DFF_P_/D
+    u_solver.u_bin_unit        5  reciprocal sum, conjugate                    86     86    0      1.063  u_solver.u_bin_unit.g_weight[3].u_booth.a[15]$_DFF_P_/D
+    u_solver.u_bin_unit        6  conj(H) times R                             262    238   24      1.125  u_solver.u_bin_unit.stage6_weight_sum[18]$_DFF_P_/D
+    u_solver.u_bin_unit        7  weight sums, coarse shift                   152    152    0      0.973  u_solver.u_bin_unit.stage7_weight[123]$_DFF_P_/D
+    u_solver.u_bin_unit        8  weight rounding, saturation                  48     48    0      1.392  u_solver.u_bin_unit.stage8_weight[42]$_DFF_P_/D
+    u_solver                   1  tap rounding, saturation                     40     40    0      0.663  tap_write_data[15]$_DFF_PN0_/D
+
+    worst stage 0.362 ns, best stage 1.628 ns, spread 1.266 ns against at most 1.5 ns
 
 Release
 -------
