@@ -5,10 +5,24 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
 
+# LEVEL
+# tamarack_eq is release 1.0 at two lanes, tamarack_eq_l4 the four-lane
+# derivative. Each level has its own design description, build folder,
+# floorplan settings and sign-off configuration.
+LEVEL ?= tamarack_eq
+DESIGN_JSON_tamarack_eq := design.json
+DESIGN_JSON_tamarack_eq_l4 := design_l4.json
+DESIGN_JSON := $(DESIGN_JSON_$(LEVEL))
+ifeq ($(DESIGN_JSON),)
+$(error unknown LEVEL $(LEVEL))
+endif
+
 # DESIGN
-DESIGN_JSON ?= design.json
-TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+design = $(shell $(PYTHON) -c 'import json; v = json.load(open("$(DESIGN_JSON)"))["$(1)"]; print(v if isinstance(v, str) else " ".join(v))')
+TOP := $(call design,top)
+RTL_FILES := $(call design,files)
+RTL_INCLUDES := $(call design,inc)
+RTL_HEADERS := $(wildcard $(addsuffix /*.svh,$(RTL_INCLUDES)))
 CORE_PERIOD_NS := 8.138
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
@@ -16,14 +30,14 @@ SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/crossings.tcl
 
 # FLOW
 BUILD ?= build/$(TOP)
-SIGNOFF_CONFIG := signoff/tamarack_eq.toml
+SIGNOFF_CONFIG := signoff/$(TOP).toml
 # A signoff run empties its folder, so each run has its own.
-SIGNOFF_OUT := build/signoff
+SIGNOFF_OUT := build/signoff/$(TOP)
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
-FLOW_COMMON := flow/common.tcl flow/settings.tcl
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/levels/$(TOP).tcl
 
-export FLOW_HOME PDK_ROOT TOP RTL_FILES CORE_PERIOD_NS
+export FLOW_HOME PDK_ROOT TOP RTL_FILES RTL_INCLUDES CORE_PERIOD_NS
 export RESULT_DIR := $(BUILD)
 export REPORT_DIR := $(REPORTS)
 export SDC_FILE := $(FUNC_SDC)
@@ -63,12 +77,12 @@ endef
 run = $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
 # SYNTHESIS
-$(BUILD)/synth.md5: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl FORCE
+$(BUILD)/synth.md5: $(DESIGN_JSON) $(RTL_FILES) $(RTL_HEADERS) flow/synth.tcl flow/synth_read.tcl FORCE
 	$(stamp)
 $(BUILD)/1_synth.v: $(BUILD)/synth.md5
 	$(call run,$(YOSYS) -c flow/synth.tcl,$(LOGS)/1_synth.log)
 
-$(BUILD)/cells.md5: $(DESIGN_JSON) $(RTL_FILES) flow/module_cells.tcl FORCE
+$(BUILD)/cells.md5: $(DESIGN_JSON) $(RTL_FILES) $(RTL_HEADERS) flow/module_cells.tcl FORCE
 	$(stamp)
 $(REPORTS)/module_cells.txt: $(BUILD)/cells.md5
 	$(call run,$(YOSYS) -c flow/module_cells.tcl,$(LOGS)/module_cells.log)
@@ -205,7 +219,7 @@ $(REPORTS)/%_timing.txt: $(BUILD)/%.odb flow/report_timing.tcl $(FLOW_COMMON) $(
 
 # Every flip-flop's RTL names, from the front end of synthesis, by which the
 # solver table finds each stage's registers.
-$(BUILD)/register_aliases.txt: $(DESIGN_JSON) $(RTL_FILES) flow/register_aliases.tcl flow/register_aliases.py flow/register_names.py
+$(BUILD)/register_aliases.txt: $(DESIGN_JSON) $(RTL_FILES) $(RTL_HEADERS) flow/register_aliases.tcl flow/synth_read.tcl flow/register_aliases.py flow/register_names.py
 	@mkdir -p $(LOGS)
 	ALIAS_JSON=$(BUILD)/register_aliases.json ALIAS_FILE=$@ \
 	  $(call run,$(YOSYS) -c flow/register_aliases.tcl,$(LOGS)/register_aliases.log)
@@ -287,7 +301,7 @@ scan-check:
 	  --work $(BUILD)/scan_check
 
 reset-check:
-	$(PYTHON) tests/reset_x/reset_x_check.py --design $(DESIGN_JSON) --top $(TOP) --work build/reset_check \
+	$(PYTHON) tests/reset_x/reset_x_check.py --design $(DESIGN_JSON) --top $(TOP) --work $(BUILD)/reset_check \
 	  $(if $(RESET_NETLIST),--netlist $(RESET_NETLIST))
 
 # FULL SIGN-OFF

@@ -32,7 +32,9 @@
     "rtl/teq_tap_store.sv",
     "rtl/tamarack_eq.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk_core",

@@ -64,15 +64,8 @@ split_tie sg13g2_tiehi L_HI
 split_tie sg13g2_tielo L_LO
 
 # OUTLINE
-# The die is fixed at RTL freeze. The scan netlist of the full RTL at two
-# lanes holds 988,440 um2 of standard cells (ABC's buffers removed, ties
-# shared) and the five macros 671,260 um2, so 56% utilization needs a core of
-# 2,963,750 um2. With a die 1.4 times as wide as it is high and the core 36
-# sites (17.28 um) and 5 rows (18.90 um) inside its edge, the die is
-# 1,484.8 um high, rounded up to 383 rows, and 1.4 times that wide on the
-# site grid.
-set die_width 2079.84
-set die_height 1485.54
+# The die comes from the level's settings. The core lies 36 sites and 5
+# rows inside its edge at every level.
 set margin_x 17.28
 set margin_y 18.90
 initialize_floorplan -site CoreSite \
@@ -133,14 +126,27 @@ dict for {index place} $bank_places {
   place_macro -macro_name [[dict get $banks $index] getName] -location [list $x $y] -orientation $orientation -exact
 }
 
-# The tap store stands against the east edge, centred in the band between
-# the strips, with its pins facing south.
+# The tap store stands against the east edge with its pins facing south. At
+# two lanes it is centred in the band between the strips. With a lane block
+# it sits at the top of the band under the pin strip of bank 3, so that its
+# pins face the lanes.
 set store_master [$tap_store getMaster]
 set store_width [expr {[$store_master getWidth] / double($dbu)}]
 set store_height [expr {[$store_master getHeight] / double($dbu)}]
 set band_bottom [expr {$core_bottom + $bank_height}]
 set band_top [expr {$core_top - $bank_height}]
-set store_row [expr {round(($band_bottom + $band_top - $store_height) / 2.0 / 3.78) * 3.78}]
+set bank_strip [expr {$macro_halo + $pin_edge_halo + $hold_strip_depth}]
+switch $tap_store_place {
+  middle {
+    set store_row [expr {round(($band_bottom + $band_top - $store_height) / 2.0 / 3.78) * 3.78}]
+  }
+  top {
+    set store_row [expr {floor(($band_top - $bank_strip - $macro_halo - $store_height - $core_bottom) / 3.78) * 3.78 + $core_bottom}]
+  }
+  default {
+    error "tap_store_place is $tap_store_place, expected middle or top"
+  }
+}
 place_macro -macro_name [$tap_store getName] -location [list [expr {$core_right - $store_width}] $store_row] -orientation R0 -exact
 
 # KEEP-OUTS
@@ -202,9 +208,19 @@ place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $clock_x
 
 set band_low [expr {$band_bottom + $macro_halo}]
 set band_high [expr {$band_top - $macro_halo}]
+set east_low $band_low
+set east_high $band_high
+
+# LANE BLOCK
+# Where the level has one, the lanes get their own region in front of the
+# tap store's pins, and the east pins move beside it.
+if {$lane_block} {
+  source [file dirname [info script]]/lane_block.tcl
+}
+
 set_io_pin_constraint -pin_names [port_names $north_pins] -region top:$gap_left-$gap_right
 set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$band_low-$band_high
-set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$band_low-$band_high
+set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$east_low-$east_high
 set store_box [$tap_store getBBox]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -exclude right:[expr {[$store_box yMin] / double($dbu) - $macro_halo}]-[expr {[$store_box yMax] / double($dbu) + $macro_halo}]

@@ -21,7 +21,10 @@ foreach cell {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # can be counted per module. Cross-boundary optimization is lost, so the sum
 # runs a little above the flat netlist.
 read_liberty -lib -overwrite $cell_lib {*}$macro_libs
-read_slang --top $top --keep-hierarchy -D SYNTHESIS {*}$::env(RTL_FILES)
+set include_args {}
+foreach folder $::env(RTL_INCLUDES) { lappend include_args -I $folder }
+read_slang --top $top --keep-hierarchy {*}$include_args -D SYNTHESIS {*}$::env(RTL_FILES)
+chformal -remove
 hierarchy -check -top $top
 synth -top $top -booth -noabc
 dfflibmap -liberty $cell_lib {*}$dont_use

@@ -57,3 +57,6 @@ set eco_setup_margin 0.35             ;# ns, nominal RC read 0.27 ns above sign-
 set eco_buffer sg13g2_buf_8
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# LEVEL
+source [file dirname [info script]]/levels/$::env(TOP).tcl

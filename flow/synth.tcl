@@ -3,12 +3,6 @@ yosys -import
 set top $::env(TOP)
 set result_dir $::env(RESULT_DIR)
 set report_dir $::env(REPORT_DIR)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set cell_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set macro_libs [list \
-  $sram_views/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-  $sram_views/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib]
 
 # The kit's own exclusions, plus cells that ABC must never pick as logic
 # (delay cells, tri-state drivers and the antenna diode).
@@ -20,28 +14,13 @@ foreach cell {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
   lappend dont_use -dont_use $cell
 }
 
-# READ
-read_liberty -lib -overwrite $cell_lib {*}$macro_libs
-read_slang --top $top -D SYNTHESIS {*}$::env(RTL_FILES)
-hierarchy -check -top $top
+source [file dirname [info script]]/synth_read.tcl
 
-# REGISTERS AS THE RTL HAS THEM
-# Each flip-flop takes the smallest public name of the net that it drives,
-# which is the name that a reading of the flattened RTL gives the register,
-# and is held in a stand-in cell while the logic is optimized. Merging equal
-# registers, replacing constant ones, recoding a state machine or naming a
-# register after another alias (a lane's copy of sequence_select, say) would
-# leave registers that the sign-off's RTL comparison can't pair from an
-# arbitrary state once cloning has added copies.
-yosys proc
-flatten
-opt_expr -keepdc
-opt_clean
-memory_collect
-memory_map
-opt_clean
-simplemap {t:$dff} {t:$adff} {t:$aldff} {t:$dffe} {t:$adffe}
-techmap -map [file dirname [info script]]/register_load.v {t:$_ALDFF_*}
+# Merging equal registers, replacing constant ones, recoding a state machine
+# or naming a register after another alias (a lane's copy of sequence_select,
+# say) would leave registers that the sign-off's RTL comparison can't pair
+# from an arbitrary state once cloning has added copies. Each flip-flop is
+# therefore held in a stand-in cell while the logic is optimized.
 select -assert-none {t:$_ALDFF_* t:$_DFFE_* t:$_SDFF* t:$_DFFSR_* t:$_DLATCH* t:$_SR_* t:$_DFF_N*}
 write_json $result_dir/registers.json
 exec python3 [file dirname [info script]]/register_names.py --cells $result_dir/registers.json \

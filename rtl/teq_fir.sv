@@ -2,7 +2,8 @@
 module teq_fir
   import teq_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  localparam int LANE_BITS = $clog2(LANES)
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -26,7 +27,7 @@ module teq_fir
   input  logic [39:0]            tap_read_data,
   input  logic [LANES-1:0][1:0]  tap_set_written,
   output logic                   tap_set_clear,
-  output logic [2:0]             tap_set_clear_user,
+  output logic [LANE_BITS-1:0]   tap_set_clear_user,
   output logic                   tap_set_clear_bank,
   output logic [LANES-1:0]       fir_active,
   output logic [LANES-1:0]       missed_swap,
@@ -155,23 +156,23 @@ module teq_fir
   // TAP SWAPS
   // Lanes load in lane order, twelve reads each, and the frame starts once
   // the last word has arrived.
-  logic [2:0] swap_lane;
-  logic [3:0] tap_index;
-  logic       tap_flight;
-  logic [2:0] tap_flight_lane;
-  logic [2:0] tap_return_lane;
+  logic [LANE_BITS-1:0] swap_lane;
+  logic [3:0]           tap_index;
+  logic                 tap_flight;
+  logic [LANE_BITS-1:0] tap_flight_lane;
+  logic [LANE_BITS-1:0] tap_return_lane;
 
   always_comb begin
     swap_lane = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (swap_pending[lane]) begin
-        swap_lane = 3'(lane);
+        swap_lane = LANE_BITS'(lane);
       end
     end
   end
 
   assign tap_read_request = sequence_swap & |swap_pending;
-  assign tap_read_address = {swap_lane, swap_bank[swap_lane], tap_index};
+  assign tap_read_address = {3'(swap_lane), swap_bank[swap_lane], tap_index};
   assign swap_done = sequence_swap & ~|swap_pending & ~tap_flight & ~tap_read_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -293,7 +294,7 @@ module teq_fir
   logic [LANES-1:0] tap_shift;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-    assign tap_shift[lane] = tap_read_valid & (tap_return_lane == 3'(lane));
+    assign tap_shift[lane] = tap_read_valid & (tap_return_lane == LANE_BITS'(lane));
 
     teq_fir_lane u_lane (
       .clk             (clk),

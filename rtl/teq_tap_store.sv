@@ -1,6 +1,7 @@
 // Tap store with the solver write port, the FIR read port and the written marks.
 module teq_tap_store #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  localparam int LANE_BITS = $clog2(LANES)
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -17,7 +18,7 @@ module teq_tap_store #(
   output logic [39:0]           read_data,
   output logic [LANES-1:0][1:0] set_written,
   input  logic                  set_clear,
-  input  logic [2:0]            set_clear_user,
+  input  logic [LANE_BITS-1:0]  set_clear_user,
   input  logic                  set_clear_bank
 );
 
@@ -52,6 +53,13 @@ module teq_tap_store #(
   always_ff @(posedge clk) begin
     macro_address <= write_strobe ? write_address : read_address;
     macro_data <= write_data;
+  end
+
+  // Only users below LANES own tap sets, so at four lanes user[2] is never set
+  always_ff @(posedge clk) begin
+    if (rst_n && macro_enable) begin
+      user_in_range: assert (macro_address[7:5] < 3'(LANES));
+    end
   end
 
   // MACRO
@@ -100,7 +108,7 @@ module teq_tap_store #(
       for (int mark = 0; mark < 2 * LANES; mark++) begin
         if (solve_done && {solve_user, solve_bank} == 4'(mark)) begin
           written[mark] <= 1'b1;
-        end else if (set_clear && {set_clear_user, set_clear_bank} == 4'(mark)) begin
+        end else if (set_clear && {3'(set_clear_user), set_clear_bank} == 4'(mark)) begin
           written[mark] <= 1'b0;
         end
       end
