@@ -36,6 +36,7 @@ SIGNOFF_OUT := build/signoff/$(TOP)
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/levels/$(TOP).tcl
+LANE_BLOCK_FILES := $(if $(filter tamarack_eq_l4,$(TOP)),flow/lane_block.tcl flow/lane_area.tcl flow/lane_registers.tcl)
 
 export FLOW_HOME PDK_ROOT TOP RTL_FILES RTL_INCLUDES CORE_PERIOD_NS
 export RESULT_DIR := $(BUILD)
@@ -77,18 +78,20 @@ endef
 run = $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
 # SYNTHESIS
-$(BUILD)/synth.md5: $(DESIGN_JSON) $(RTL_FILES) $(RTL_HEADERS) flow/synth.tcl flow/synth_read.tcl FORCE
+# The stamps name the RTL files rather than the design description, whose
+# bench section doesn't change the netlist.
+$(BUILD)/synth.md5: $(RTL_FILES) $(RTL_HEADERS) flow/synth.tcl flow/synth_read.tcl FORCE
 	$(stamp)
 $(BUILD)/1_synth.v: $(BUILD)/synth.md5
 	$(call run,$(YOSYS) -c flow/synth.tcl,$(LOGS)/1_synth.log)
 
-$(BUILD)/cells.md5: $(DESIGN_JSON) $(RTL_FILES) $(RTL_HEADERS) flow/module_cells.tcl FORCE
+$(BUILD)/cells.md5: $(RTL_FILES) $(RTL_HEADERS) flow/module_cells.tcl FORCE
 	$(stamp)
 $(REPORTS)/module_cells.txt: $(BUILD)/cells.md5
 	$(call run,$(YOSYS) -c flow/module_cells.tcl,$(LOGS)/module_cells.log)
 
 # FLOORPLAN, SCAN AND POWER GRID
-$(BUILD)/floorplan.md5: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/floorplan.md5: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) $(LANE_BLOCK_FILES) FORCE
 	$(stamp)
 $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.md5
 	$(call run,$(OPENROAD) -no_init -exit flow/floorplan.tcl,$(LOGS)/2_floorplan.log)
@@ -104,7 +107,7 @@ $(BUILD)/4_pdn.odb: $(BUILD)/pdn.md5
 	$(call run,$(OPENROAD) -no_init -exit flow/pdn.tcl,$(LOGS)/4_pdn.log)
 
 # PLACEMENT
-$(BUILD)/place.md5: $(BUILD)/4_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(BUILD)/place.md5: $(BUILD)/4_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC_FILES) $(LANE_BLOCK_FILES) FORCE
 	$(stamp)
 $(BUILD)/5_global_place.odb: $(BUILD)/place.md5
 	$(call run,$(OPENROAD) -no_init -exit flow/global_place.tcl,$(LOGS)/5_global_place.log)
@@ -219,7 +222,7 @@ $(REPORTS)/%_timing.txt: $(BUILD)/%.odb flow/report_timing.tcl $(FLOW_COMMON) $(
 
 # Every flip-flop's RTL names, from the front end of synthesis, by which the
 # solver table finds each stage's registers.
-$(BUILD)/register_aliases.txt: $(DESIGN_JSON) $(RTL_FILES) $(RTL_HEADERS) flow/register_aliases.tcl flow/synth_read.tcl flow/register_aliases.py flow/register_names.py
+$(BUILD)/register_aliases.txt: $(RTL_FILES) $(RTL_HEADERS) flow/register_aliases.tcl flow/synth_read.tcl flow/register_aliases.py flow/register_names.py
 	@mkdir -p $(LOGS)
 	ALIAS_JSON=$(BUILD)/register_aliases.json ALIAS_FILE=$@ \
 	  $(call run,$(YOSYS) -c flow/register_aliases.tcl,$(LOGS)/register_aliases.log)
@@ -233,8 +236,8 @@ solver-slack: $(BUILD)/$(SOLVER_STAGE).odb $(BUILD)/register_aliases.txt
 # Utilization at the start is the floorplan check's, at the end the final
 # stage report's.
 utilization: $(BUILD)/final.odb
-	@grep -h 'utilization at start' $(LOGS)/check_floorplan.log
-	@line=$$(grep -h '^cell area' $(REPORTS)/final_report.txt) && echo "final $$line"
+	$(PYTHON) tests/utilization/utilization.py --floorplan-log $(LOGS)/check_floorplan.log \
+	  --final-report $(REPORTS)/final_report.txt
 
 image: $(BUILD)/6_detail_place.odb
 	STAGE=6_detail_place QT_QPA_PLATFORM=offscreen $(call run,$(OPENROAD) -no_init -exit flow/save_image.tcl,$(LOGS)/image.log)
@@ -268,7 +271,10 @@ clean-flow:
 FORCE:
 
 # TESTS AND SIGN-OFF
-.PHONY: model-test bench early ci
+# CI runs the model tests once and each level's bench, flow through global
+# placement and early sign-off, the two levels side by side.
+LEVELS := tamarack_eq tamarack_eq_l4
+.PHONY: model-test bench early ci ci-level $(addprefix ci-,$(LEVELS))
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
@@ -279,7 +285,13 @@ bench:
 early: $(BUILD)/5_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_global_place.odb --out $(SIGNOFF_OUT)/early
 
-ci: model-test bench ci-flow early
+ci-level: bench ci-flow early
+
+$(addprefix ci-,$(LEVELS)):
+	$(MAKE) --no-print-directory ci-level LEVEL=$(@:ci-%=%)
+
+ci: model-test
+	$(MAKE) --no-print-directory -j2 $(addprefix ci-,$(LEVELS))
 
 # POST-LAYOUT CHECKS
 # The scan check flushes every chain of a netlist in shift mode and holds it
@@ -294,7 +306,7 @@ RESET_NETLIST ?=
 # The view check holds the hand-off views to the layout and the full sign-off
 # run.
 view-check:
-	$(PYTHON) tests/views/check_views.py --views $(HANDOFF) --signoff $(SIGNOFF_OUT)/full --out $(REPORTS)/view_check
+	$(PYTHON) tests/views/check_views.py --design $(DESIGN_JSON) --views $(HANDOFF) --signoff $(SIGNOFF_OUT)/full --out $(REPORTS)/view_check
 
 scan-check:
 	$(PYTHON) tests/scan/scan_check.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) --top $(TOP) \

@@ -45,7 +45,9 @@ Front end
 
 Despreader
   Results of one chip instant leave in lane order, one every floor(24 / L)
-  cycles (six at L = 4), for active users only. ``eq_valid`` has no
+  cycles (12 at L = 2, six at L = 4), for active users only. Lane u always
+  takes the slot u times floor(24 / L) cycles after lane 0's, so an inactive
+  lane leaves a gap with ``eq_valid`` low. ``eq_valid`` has no
   back-pressure. Each user delivers one chip per chip instant, 3.84 Mcps, from
   the first chip of the frame at which it became active, D = 3,700 chip
   instants after that chip entered, until the chip at which it became

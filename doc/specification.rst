@@ -21,7 +21,7 @@ quantity                       value
 clk_core period                8.138 ns (122.88 MHz)
 cycles per chip                32 (3.84 Mcps)
 chips per slot, per frame      2,560 and 38,400 (15 slots)
-lanes L                        2 (parameter ``LANES``, 2 to 5 accepted)
+lanes L                        2 (``tamarack_eq``) or 4 (``tamarack_eq_l4``)
 users                          L, user u is served by lane u
 FIR frame                      24 cycles per chip (12 delays, 2 antennas)
 FIR lag D                      3,700 chips
@@ -68,6 +68,36 @@ L     logic cells   flip-flops
 4     92,106        10,568
 5     98,153        11,537
 ===== ============= ==========
+
+Levels
+------
+
+Two macros are built from the same RTL. ``tamarack_eq`` is release 1.0 at
+L = 2. ``tamarack_eq_l4`` is the four-lane derivative for cells with up to four
+HSUPA users. Both tops include one port list and one body
+(``teq_top_ports.svh``, ``teq_top_body.svh``) and differ only in their name and
+the default of ``LANES``, so every register has the same name at both levels.
+Clocks, modes, ports, budgets, supply, layers and the IR limit are the same.
+
+At L = 4 the block has two more FIR lanes (each with 480 bits of tap
+registers, its tap select, a complex 8 x 10 multiply-accumulate and its
+rounding), four users' registers and status, four users in the scheduler and
+the estimator queue, and four result slots at the output, one every six
+cycles. The window, its select, the chip buffer's traffic, the solver, D and
+the five SRAMs are unchanged. The solver serves up to four users a slot, at
+Ls = 234 cycles each.
+
+=================  ==========  ============  ==========  =============
+level              L           logic cells   flip-flops  eq_mcps
+=================  ==========  ============  ==========  =============
+tamarack_eq        2           56,314        8,682       7.68
+tamarack_eq_l4     4           65,919        10,605      15.36
+=================  ==========  ============  ==========  =============
+
+The cell counts are those of the flat synthesis (``reports/synth_cells.txt``,
+buffers and ties aside) of the release 1.1 RTL. The planned size of about
+32,000 cells was made for four lanes. Both levels lie above it for the reason
+given under Lane count, and below the ceiling of 1.5 times 64,000.
 
 Chip input and chip buffer
 --------------------------
@@ -296,7 +326,11 @@ Window
 Tap words
   Tap j of a user is one word at address {user (3 bits), bank, j (4 bits)}
   with antenna 0 I in bits 9:0, antenna 0 Q in 19:10, antenna 1 I in 29:20 and
-  antenna 1 Q in 39:30. Bits 47:40 are never written. The solver writes the
+  antenna 1 Q in 39:30. Bits 47:40 are never written. Only users below L
+  own tap sets, so at L = 4 user bit 2 is never set. The sets occupy words 0
+  to 127, of which 96 are written (12 of every 16), and words 128 to 255 are
+  never addressed. The tap store asserts on every access that the user field
+  is below L. The solver writes the
   twelve words at fixed cycles of the solve and has the tap store's port
   first. After the twelfth word the tap set of that user and bank is marked
   written, and the user's ``SOLVE_CYCLES`` register takes the measured number
@@ -411,7 +445,8 @@ Swaps
 Output
   The results of a frame leave in lane order, one every floor(24 / L) cycles,
   for active lanes only, with ``eq_user`` the lane's user and ``eq_slot`` set on
-  the chip of a slot start. There is no back-pressure.
+  the chip of a slot start. An inactive lane keeps its slot, in which
+  ``eq_valid`` stays low. There is no back-pressure.
 
 Choice of D
   All users' pilot fields, 8 symbols each, may end on the same chip. An

@@ -66,11 +66,22 @@ foreach inst [$block getInsts] {
     if {$orientation ne $expected || !$edge_y || !$edge_x} {
       lappend macro_problems "$name is $orientation at ([um [$box xMin]], [um [$box yMin]]), expected $expected in its corner"
     }
-  } elseif {[regexp {^u_tap_store[./](u_sram[./])?u_sram$} $name]} {
+  } elseif {[regexp {^u_tap_store[./](u_sram[./])?u_sram$} $name] && $tap_store_place eq "middle"} {
     set offset [expr {([$box yMin] + [$box yMax] - [$core yMin] - [$core yMax]) / 2}]
     if {$orientation ne "R0" || [$box xMax] != [$core xMax] || abs($offset) > $row_height} {
       lappend macro_problems [format "%s is %s at (%.2f, %.2f), %.2f um off the middle of the band, expected R0 centred on the east edge" \
         $name $orientation [um [$box xMin]] [um [$box yMin]] [um $offset]]
+    }
+  } elseif {[regexp {^u_tap_store[./](u_sram[./])?u_sram$} $name] && $tap_store_place eq "top"} {
+    set bank_height 0
+    foreach other [$block getInsts] {
+      if {[regexp {^u_chip_buffer[./]u_bank3[./]u_sram$} [$other getName]]} { set bank_height [[$other getMaster] getHeight] }
+    }
+    set strip_bottom [expr {[$core yMax] - $bank_height - round(($pin_edge_halo + $hold_strip_depth + $macro_halo) * $dbu)}]
+    set gap [expr {$strip_bottom - [$box yMax]}]
+    if {$orientation ne "R0" || [$box xMax] != [$core xMax] || $gap < $macro_halo * $dbu || $gap > $macro_halo * $dbu + 2 * $row_height} {
+      lappend macro_problems [format "%s is %s at (%.2f, %.2f), %.2f um below the pin strip of bank 3, expected R0 on the east edge %.0f um below it" \
+        $name $orientation [um [$box xMin]] [um [$box yMin]] [um $gap] $macro_halo]
     }
   } else {
     lappend macro_problems "$name is not a macro of the floorplan"
@@ -149,10 +160,51 @@ if {![regexp {^[2-5]_} $stage]} {
   puts "NOTE cells inside keep-outs are judged after legalization ([llength $intruders] now)"
 }
 
+# LANE BLOCK
+# Where the level has a lane block, every lane's tap registers lie in its
+# slice of the tap area and the window block's registers in their box, to
+# within the legalizer's reach.
+if {$lane_block} {
+  source [file dirname [info script]]/lane_area.tcl
+  set lane_problems {}
+  set reach [expr {20.0 * $dbu}]
+  proc inside {inst area reach} {
+    lassign $area x1 y1 x2 y2
+    set box [$inst getBBox]
+    return [expr {[$box xMin] >= $x1 * $::dbu - $reach && [$box xMax] <= $x2 * $::dbu + $reach &&
+                  [$box yMin] >= $y1 * $::dbu - $reach && [$box yMax] <= $y2 * $::dbu + $reach}]
+  }
+  lassign [dict get $lane_block_area tap] tap_left tap_bottom tap_right tap_top
+  set counts {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_fir\.gen_lane\[(\d+)\]\.u_lane\.taps(_selected_[iq])?\[} $name -> lane]} {
+      dict incr counts $lane
+      if {![inside $inst [dict get $lane_block_area tap] $reach]} { lappend lane_problems "$name lies outside the tap area" }
+    } elseif {[regexp {^u_fir\.window\[} $name]} {
+      dict incr counts window
+      if {![inside $inst [dict get $lane_block_area window] $reach]} { lappend lane_problems "$name lies outside the window block" }
+    }
+  }
+  set lanes [expr {[dict size $counts] - 1}]
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set x1 [expr {$tap_left + $lane * ($tap_right - $tap_left) / $lanes}]
+    set x2 [expr {$x1 + ($tap_right - $tap_left) / $lanes}]
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[string match "u_fir.gen_lane\\\[$lane\\\].u_lane.taps*" $name] && ![inside $inst [list $x1 $tap_bottom $x2 $tap_top] $reach]} {
+        lappend lane_problems "$name lies outside the slice of lane $lane"
+      }
+    }
+  }
+  verdict [expr {$lanes >= 2 && [dict exists $counts window] && [llength $lane_problems] == 0}] \
+    "lane block of $lanes lanes in front of the tap store" $lane_problems
+}
+
 # PINS
-# Front end on the west, despreader on the east above and below the tap
-# store, all else in the north gap between the north banks, with clk_core at
-# its middle.
+# Front end on the west, despreader on the east beside the tap store's lanes
+# and never beside the tap store itself, all else in the north gap between
+# the north banks, with clk_core at its middle.
 proc port_side {bterm} {
   global die
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
@@ -209,6 +261,8 @@ foreach bterm [$block getBTerms] {
     lappend pin_problems "$name lies outside the north gap"
   } elseif {$side eq "east" && $y > $store_low && $y < $store_high} {
     lappend pin_problems "$name lies beside the tap store at [format %.2f [um $y]] um"
+  } elseif {$side eq "east" && $lane_block && ($y < [dict get $lane_block_area bottom] * $dbu || $y > $tap_top * $dbu)} {
+    lappend pin_problems "$name lies beyond the lane block at [format %.2f [um $y]] um"
   }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {

@@ -63,6 +63,13 @@ foreach macro [$block getInsts] {
   }
 }
 
+# LANE BLOCK
+# Where the level has a lane block, its registers are held in their places
+# through global placement too.
+if {$lane_block} {
+  source [file dirname [info script]]/lane_registers.tcl
+}
+
 # PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven
 

@@ -32,6 +32,7 @@ module tamarack_eq_tb;
   localparam int MAX_SCRIPT = 16384;
   localparam int MAX_USERS = 8;
   localparam int MAX_ERRORS = 10;
+  localparam int FRAME_CYCLES = 24;
   localparam real CFG_PERIOD_NS = 20.0;
 
   // Register map
@@ -68,7 +69,18 @@ module tamarack_eq_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
-  tamarack_eq dut (
+  // Level under test
+  // TAMARACK_EQ_L4 selects the four-lane top and its vectors. Both tops have
+  // the same ports, and each vector folder was made for its top's LANES.
+`ifdef TAMARACK_EQ_L4
+  localparam string CASE_FOLDER = "tests/cases/l4/";
+`define TAMARACK_EQ_TOP tamarack_eq_l4
+`else
+  localparam string CASE_FOLDER = "tests/cases/";
+`define TAMARACK_EQ_TOP tamarack_eq
+`endif
+
+  `TAMARACK_EQ_TOP dut (
     .clk_core  (clk_core),
     .clk_cfg   (clk_cfg),
     .rst_core_n(rst_core_n),
@@ -145,6 +157,7 @@ module tamarack_eq_tb;
 
   // RESULTS
   int     solve_reference = -1;
+  bit     solve_users [MAX_USERS];
   int     solve_reads = 0;
   int     latency_register = -1;
   int     lanes_read = -1;
@@ -180,19 +193,19 @@ module tamarack_eq_tb;
       script_memory[index] = '0;
     end
 
-    path = {"tests/cases/", test_name, "_chips.hex"};
+    path = {CASE_FOLDER, test_name, "_chips.hex"};
     $readmemh(path, chip_memory);
     while (chip_count < MAX_CHIPS && chip_memory[chip_count][33]) begin
       chip_count++;
     end
 
-    path = {"tests/cases/", test_name, "_expect.hex"};
+    path = {CASE_FOLDER, test_name, "_expect.hex"};
     $readmemh(path, expect_memory);
     while (expect_count < MAX_EXPECT && expect_memory[expect_count][27]) begin
       expect_count++;
     end
 
-    path = {"tests/cases/", test_name, "_script.hex"};
+    path = {CASE_FOLDER, test_name, "_script.hex"};
     $readmemh(path, script_memory);
     while (script_count < MAX_SCRIPT && script_memory[script_count][111:104] != 8'h00) begin
       if (script_memory[script_count][111:104] == OP_INFO) begin
@@ -331,10 +344,17 @@ module tamarack_eq_tb;
   longint measure_cycles = 0;
   longint measured_outputs = 0;
 
+  // Output lag per user, chips entered less results delivered
+  int     lag_low [MAX_USERS];
+  int     lag_high [MAX_USERS];
+  int     window_outputs [MAX_USERS];
+
   initial begin
     for (int user = 0; user < MAX_USERS; user++) begin
       user_matched[user] = 0;
       segment_matched[user] = 0;
+      window_outputs[user] = 0;
+      solve_users[user] = 1'b0;
     end
   end
 
@@ -352,9 +372,6 @@ module tamarack_eq_tb;
     if (!rst_core_n) begin
       fail("eq_valid during core reset");
       return;
-    end
-    if (measuring) begin
-      measure_count++;
     end
     index = user_head[user];
     if (index < 0) begin
@@ -374,6 +391,76 @@ module tamarack_eq_tb;
     end
     user_matched[user]++;
     segment_matched[user]++;
+    if (measuring) begin
+      measure_count++;
+      track_lag(user);
+    end
+  endfunction
+
+  function automatic void track_lag(input int user);
+    int lag;
+    lag = chips_driven - user_matched[user];
+    if (window_outputs[user] == 0 || lag < lag_low[user]) begin
+      lag_low[user] = lag;
+    end
+    if (window_outputs[user] == 0 || lag > lag_high[user]) begin
+      lag_high[user] = lag;
+    end
+    window_outputs[user]++;
+  endfunction
+
+  // Every user keeps pace with the chips over the measured window. The swaps
+  // of every lane on one chip hold the FIR back by under five chips, which it
+  // makes up at eight cycles a chip, and arrival jitter adds one chip.
+  localparam int LAG_SPREAD_CHIPS = 6;
+
+  function automatic void check_window();
+    for (int user = 0; user < case_lanes; user++) begin
+      if (window_outputs[user] == 0) begin
+        fail($sformatf("user %0d delivered nothing in the measured window", user));
+      end else begin
+        $display("user %0d: %0d outputs in the window, lag %0d to %0d chips", user,
+                 window_outputs[user], lag_low[user], lag_high[user]);
+        if (lag_high[user] - lag_low[user] > LAG_SPREAD_CHIPS) begin
+          fail($sformatf("user %0d output lag ranges from %0d to %0d chips in the measured window",
+                         user, lag_low[user], lag_high[user]));
+        end
+      end
+    end
+  endfunction
+
+  // OUTPUT SPACING
+  // Results come at least floor(24 / L) cycles apart. Within one frame, lane
+  // u follows lane v < u after at most u - v spacings.
+  int     case_lanes = 0;
+  longint last_output_cycle = -1;
+  int     last_output_user = 0;
+
+  always @(posedge clk_core) begin
+    if (outputs_armed && eq_valid && rst_core_n) begin
+      check_spacing();
+    end
+  end
+
+  function automatic void check_spacing();
+    int     user;
+    int     spacing;
+    longint gap;
+    user = int'(eq_user);
+    if (case_lanes > 0 && last_output_cycle >= 0) begin
+      spacing = FRAME_CYCLES / case_lanes;
+      gap = core_cycle - last_output_cycle;
+      if (gap < longint'(spacing)) begin
+        fail($sformatf("user %0d output %0d cycles after user %0d, the spacing is %0d", user, gap,
+                       last_output_user, spacing));
+      end else if (user > last_output_user && gap < longint'(FRAME_CYCLES) &&
+                   gap > longint'(spacing * (user - last_output_user))) begin
+        fail($sformatf("user %0d output %0d cycles after user %0d in one frame, at most %0d allowed",
+                       user, gap, last_output_user, spacing * (user - last_output_user)));
+      end
+    end
+    last_output_cycle = core_cycle;
+    last_output_user = user;
   endfunction
 
   // Between chips the despreader pins hold the last chip delivered, and 0
@@ -810,6 +897,9 @@ module tamarack_eq_tb;
       OP_SOLVE: begin
         read_register(address, value);
         solve_reads++;
+        if (address >= 8'h10 && int'(address[7:4]) <= MAX_USERS) begin
+          solve_users[int'(address[7:4]) - 1] = 1'b1;
+        end
         if (value == '0) begin
           fail($sformatf("%s: SOLVE_CYCLES at %02h reads 0 after an estimate", label, address));
         end else if (solve_reference < 0) begin
@@ -824,6 +914,7 @@ module tamarack_eq_tb;
         latency_register = int'(value);
       end
       OP_LANES: begin
+        case_lanes = int'(data);
         read_register(ADDRESS_LANES, value);
         lanes_read = int'(value);
         lanes_value = int'(value);
@@ -835,6 +926,9 @@ module tamarack_eq_tb;
         chip_limit = int'(data);
       end
       OP_MEASURE_START: begin
+        for (int user = 0; user < MAX_USERS; user++) begin
+          window_outputs[user] = 0;
+        end
         measure_count = 0;
         measure_start_cycle = core_cycle;
         measuring = 1'b1;
@@ -843,6 +937,7 @@ module tamarack_eq_tb;
         measuring = 1'b0;
         measure_cycles = core_cycle - measure_start_cycle;
         measured_outputs = measure_count;
+        check_window();
       end
       OP_MIN_COUNT: begin
         if (segment_matched[address[2:0]] < int'(data)) begin
@@ -926,6 +1021,11 @@ module tamarack_eq_tb;
       if (latency_register >= 0 && latency_register != solve_reference) begin
         fail($sformatf("SOLVER_LATENCY reads %0d but SOLVE_CYCLES reads %0d", latency_register,
                        solve_reference));
+      end
+      for (int user = 0; user < case_lanes; user++) begin
+        if (!solve_users[user]) begin
+          fail($sformatf("no SOLVE_CYCLES read of user %0d in this run", user));
+        end
       end
       $display("FIGURE solver_latency %0d", solve_reference);
     end

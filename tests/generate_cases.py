@@ -1,9 +1,7 @@
 #!/usr/bin/env python3
-"""Generates tests/cases/, the vectors of the top-level testbench, from the bit-exact model.
+"""Vectors of the top-level testbench, made by the bit-exact model for one level."""
 
-Run from the repository root: python3 tests/generate_cases.py [RUN ...]
-"""
-
+import argparse
 import math
 import os
 import re
@@ -59,9 +57,14 @@ SOLVE_CYCLES = block.SOLVE_CYCLES
 LATE_POWER = block.LATE_POWER
 WINDOW_POWER = block.WINDOW_POWER
 
-# Lane count of the block as built (the RTL default of LANES)
+# LEVELS
+# Each level's vectors are made for the LANES default of its top.
+LEVELS = {
+    2: ("tamarack_eq.sv", CASES),
+    4: ("tamarack_eq_l4.sv", os.path.join(CASES, "l4")),
+}
 LANES = 2
-RTL_TOP = os.path.join(ROOT, "rtl", "tamarack_eq.sv")
+RTL_TOP = os.path.join(ROOT, "rtl", LEVELS[LANES][0])
 
 PERIOD_NS = 8.138
 CHIP_CYCLES = 32
@@ -168,6 +171,7 @@ class Case:
         self.sweep_cases = 0
         self.reset_ns = 0.0
         self.notes = []
+        self.swapped_users = set()
 
     # SEGMENTS
     def begin(self, words, marks, writes, immediate=False, checks_before=()):
@@ -185,6 +189,9 @@ class Case:
         self.result = block.run(words, marks, writes, lanes=LANES)
         if self.result.anomalies:
             raise RuntimeError(f"{self.name}: model anomalies {self.result.anomalies}")
+        for user in range(LANES):
+            if any(record.swap_chip is not None and not record.missed for record in self.result.slots[user]):
+                self.swapped_users.add(user)
         self.words.append(words)
         self.marks.append(marks)
         self.chip_count += len(words)
@@ -406,11 +413,24 @@ def user_signals(rng, settings, power_db=None):
 
 # RUNS
 def workload():
-    """Both users at full rate through a user frame end, throughput measured."""
+    """Every user at full rate, throughput measured.
+
+    At two lanes both users run through a user frame end. At four lanes the
+    users have pilot counts 3, 4, 8 and 6, and offsets a slot apart that put
+    all four swaps on one chip, so the FIR catches up after four swaps in a
+    row inside the measured window.
+    """
     case = Case("workload", seed=11)
-    settings = [(0x0A5A51, 37, 3), (0x7F00D1, 1201, 8)]
+    if LANES == 2:
+        settings = [(0x0A5A51, 37, 3), (0x7F00D1, 1201, 8)]
+    else:
+        settings = [(0x0A5A51, 37, 3), (0x7F00D1, 37 + SLOT_CHIPS, 4), (0x1C3E5F, 37, 8),
+                    (0x62A0B7, 37 + SLOT_CHIPS, 6)]
     last_offset = max(offset for _, offset, _ in settings)
-    count = last_offset + FRAME_CHIPS + LAG + 400
+    if LANES == 2:
+        count = last_offset + FRAME_CHIPS + LAG + 400
+    else:
+        count = last_offset + LAG + 2 * SLOT_CHIPS + 200
     users = user_signals(case.rng, settings)
     words, marks = make_signal(users, count, seed=21)
     writes = []
@@ -421,13 +441,26 @@ def workload():
     for user in range(LANES):
         records = result.slots[user]
         numbers = [record.slot for record in records if record.swap_chip is not None]
-        if 14 not in numbers or numbers.index(14) + 1 >= len(numbers) or numbers[numbers.index(14) + 1] != 0:
+        if LANES == 2 and (14 not in numbers or numbers.index(14) + 1 >= len(numbers)
+                           or numbers[numbers.index(14) + 1] != 0):
             raise RuntimeError(f"workload: user {user} does not swap slot 14 then slot 0: {numbers}")
         if any(record.missed for record in records if record.swap_chip is not None):
             raise RuntimeError(f"workload: user {user} missed a swap")
     case.after_estimates()
     measure_from = last_offset + LAG + 64
     measure_to = count - 64
+    # The window is timed by the chips that enter, and the FIR works D chips behind them
+    for user in range(LANES):
+        chips = result.outputs[user]["chip"]
+        filtered = np.arange(measure_from - LAG - 16, measure_to - LAG + 16)
+        if not np.all(np.isin(filtered, chips)):
+            raise RuntimeError(f"workload: user {user} is not active over the whole measured window")
+    if LANES > 2:
+        swaps = [{record.swap_chip for record in result.slots[user]} for user in range(LANES)]
+        together = set.intersection(*swaps)
+        if not any(measure_from < chip < measure_to for chip in together):
+            raise RuntimeError("workload: no chip with every lane's swap inside the measured window")
+        case.notes.append(f"all lanes swap after chips {sorted(together)}")
     case.other(measure_from, OP_MEASURE_START)
     case.other(measure_to, OP_MEASURE_STOP)
     case.finish()
@@ -440,6 +473,9 @@ def frame():
     case = Case("frame", seed=12)
     cell_slot = 14
     settings = [(0x000101, 36100, 8), (0xABCDEF, 38000, 3)]
+    if LANES > 2:
+        # User 3's frame starts on the last chip of the cell frame, one chip before it wraps
+        settings += [(0x5A0F3C, 37000, 5), (0x00FFFF, FRAME_CHIPS - 1, 7)]
     count = 9500
     users = user_signals(case.rng, settings)
 
@@ -467,11 +503,28 @@ def frame():
     return case
 
 
+# At four lanes users 2 and 3 repeat the register timelines of users 0 and
+# 1, this many chips later and with their offsets moved by as much.
+MIRROR_CHIPS = 5
+
+
+def mirrored(write):
+    after_chip, address, data = write
+    user, register = divmod(address - block.USER_BASE, block.USER_STRIDE)
+    if register == OFFSET:
+        data += MIRROR_CHIPS
+    elif register == CODE:
+        data ^= 0x0F0000
+    return (after_chip + MIRROR_CHIPS, user_address(user + 2, register), data)
+
+
 def registers():
     """Enable, disable, OFFSET and PILOTS writes against slot boundaries, and the write rules."""
     case = Case("registers", seed=13)
     count = 14400
     settings = [(0x111111, 10, 8), (0x222222, 1000, 3)]
+    if LANES > 2:
+        settings += [(0x333333, 10 + MIRROR_CHIPS, 8), (0x444444, 1000 + MIRROR_CHIPS, 3)]
     users = user_signals(case.rng, settings)
     words, marks = make_signal(users, count, seed=41)
 
@@ -479,7 +532,7 @@ def registers():
     for user, (code, offset, pilots) in enumerate(settings):
         writes.append((PRE, user_address(user, CODE), code))
         writes.append((PRE, user_address(user, PILOTS), pilots))
-        if user != 1:
+        if user % 2 == 0:
             writes.append((PRE, user_address(user, OFFSET), offset))
 
     # Global rules before the first chip. The CELL_SLOT load stays pending
@@ -490,6 +543,10 @@ def registers():
                (PRE, user_address(1, CONTROL), 0xE), (PRE, user_address(0, OFFSET), FRAME_CHIPS),
                (PRE, user_address(0, PILOTS), 2), (PRE, user_address(0, PILOTS), 9),
                (PRE, ADDRESS_CELL_SLOT, 0), (PRE, user_address(1, CONTROL), 1)]
+    if LANES > 2:
+        writes += [(PRE, user_address(3, CONTROL), 0xE), (PRE, user_address(2, OFFSET), FRAME_CHIPS),
+                   (PRE, user_address(2, PILOTS), 2), (PRE, user_address(2, PILOTS), 9),
+                   (PRE, user_address(3, CONTROL), 1)]
 
     # User 0 runs, is disabled mid-slot, reprogrammed once BUSY clears and
     # disabled again one chip before a boundary. User 1 starts one chip before
@@ -535,15 +592,19 @@ def registers():
         (13004, user_address(1, FLAGS), 2),
         (14019, user_address(0, CONTROL), 0),         # one chip before the boundary
     ]
+    if LANES > 2:
+        timed += [mirrored(write) for write in timed if write[1] >= block.USER_BASE]
     writes += timed
 
-    # Undefined addresses, among them users 2 and up, and read-only
+    # Undefined addresses, among them users LANES and up, and read-only
     # registers, one at a time with STATUS read after each
     probes = [(0x08, 1), (user_address(LANES, CODE), 0x123), (user_address(LANES, CONTROL), 1),
               (user_address(LANES + 1, OFFSET), 9), (user_address(7, FLAGS), 3), (0xFF, 0xFFFFFFFF),
               (user_address(0, 0x0F), 1), (user_address(1, 0x08), 1), (0x06, 1),
               (ADDRESS_SOLVER_LATENCY, 0), (ADDRESS_LAG, 0), (user_address(0, LATE_POWER), 1),
               (user_address(1, WINDOW_POWER), 1), (user_address(0, SOLVE_CYCLES), 0)]
+    if LANES > 2:
+        probes += [(user_address(3, 0x0F), 1), (user_address(2, 0x08), 1), (user_address(3, SOLVE_CYCLES), 0)]
     probe_chips = []
     for number, (address, data) in enumerate(probes):
         chip = 40 + 6 * number
@@ -552,10 +613,15 @@ def registers():
     result = case.begin(words, marks, writes)
 
     # Checks before the first chip follow the writes there
-    for address in (ADDRESS_ID, ADDRESS_LANES, ADDRESS_LAG, ADDRESS_STATUS, ADDRESS_CELL_SLOT, 0x06, 0x08,
-                    user_address(LANES, CODE), user_address(LANES, CONTROL), user_address(0, OFFSET),
-                    user_address(0, PILOTS), user_address(0, SOLVE_CYCLES), user_address(0, FLAGS),
-                    user_address(1, FLAGS), user_address(1, CONTROL), user_address(0, 0x0F)):
+    addresses = [ADDRESS_ID, ADDRESS_LANES, ADDRESS_LAG, ADDRESS_STATUS, ADDRESS_CELL_SLOT, 0x06, 0x08,
+                 user_address(LANES, CODE), user_address(LANES, CONTROL), user_address(0, OFFSET),
+                 user_address(0, PILOTS), user_address(0, SOLVE_CYCLES), user_address(0, FLAGS),
+                 user_address(1, FLAGS), user_address(1, CONTROL), user_address(0, 0x0F)]
+    if LANES > 2:
+        addresses += [user_address(2, OFFSET), user_address(2, PILOTS), user_address(2, FLAGS),
+                      user_address(3, FLAGS), user_address(3, CONTROL), user_address(3, CODE),
+                      user_address(3, WINDOW_POWER)]
+    for address in addresses:
         case.lines.insert(len(case.lines) - 1, line(OP_READ, PRE, address, result.read(address, PRE),
                                                     ALL_BITS, FLAG_NO_DEADLINE))
         case.paused_accesses += 1
@@ -592,6 +658,9 @@ def registers():
                  12370, 12390, 12610, 12705, 14010, 14025):
         for user in range(LANES):
             case.read(chip, user_address(user, CONTROL))
+        if LANES > 2:
+            for user in (2, 3):
+                case.read(chip + MIRROR_CHIPS, user_address(user, CONTROL))
     case.after_estimates()
     case.finish()
     for user in range(LANES):
@@ -612,16 +681,20 @@ def spliced(users_per_slot, count, offset, seeds, **options):
 
 
 def scaling():
-    """Full-scale input, a user 30 dB below the other, a slot of zero input and a zero channel.
+    """Full-scale input, a user 30 dB below another, a slot of zero input and a zero channel.
 
-    Both users have eight pilot bits at one offset, so their pilot fields end
-    on the same chip.
+    Every user has eight pilot bits at one offset, so their pilot fields end
+    on the same chip. At four lanes this is the estimator's longest queue.
     """
     case = Case("scaling", seed=14)
     offset = 500
     count = 9600
     settings = [(0x00AAAA, offset, 8), (0x00BBBB, offset, 8)]
-    weak = user_signals(case.rng, settings, power_db=[0.0, -30.0])
+    power_db = [0.0, -30.0]
+    if LANES > 2:
+        settings += [(0x00CCCC, offset, 8), (0x00DDDD, offset, 8)]
+        power_db += [-12.0, -20.0]
+    weak = user_signals(case.rng, settings, power_db=power_db)
     silent = user_signals(case.rng, settings)
     silent[1].paths = []
     words, marks, pieces = spliced([weak, weak, silent], count, offset, seeds=(51, 51, 52),
@@ -641,14 +714,19 @@ def scaling():
 
 
 def late_paths():
-    """Single paths at every delay from 0 to 15, two users over eight slots, with the power registers."""
+    """Single paths at every delay from 0 to 15 over all users and slots, with the power registers."""
     case = Case("late", seed=15)
     offset = 200
-    pilots = [4, 8]
-    delays = [[0, 11], [12, 3], [5, 14], [15, 8], [1, 9], [13, 2], [6, 4], [10, 7]]
+    if LANES == 2:
+        pilots = [4, 8]
+        delays = [[0, 11], [12, 3], [5, 14], [15, 8], [1, 9], [13, 2], [6, 4], [10, 7]]
+        codes = [0x010203, 0x040506]
+    else:
+        pilots = [4, 8, 3, 6]
+        delays = [[0, 11, 12, 3], [5, 14, 15, 8], [1, 9, 13, 2], [6, 4, 10, 7]]
+        codes = [0x010203, 0x040506, 0x070809, 0x0A0B0C]
     if sorted(sum(delays, [])) != list(range(16)):
         raise RuntimeError("late: the delays do not cover 0 to 15 once each")
-    codes = [0x010203, 0x040506]
 
     # The last slot's taps reach the FIR for a few hundred chips
     count = offset + SLOT_CHIPS * (len(delays) - 1) + LAG + 300
@@ -682,10 +760,12 @@ def enable_at_reset():
     """Users enabled before the first chip become active at their OFFSET, not at chip 0.
 
     The later segments start the same way after a core reset and put the
-    tap writes of user 1 on the first swap of lane 0.
+    tap writes of the last user on the first swap of the other lanes.
     """
     case = Case("enable_at_reset", seed=17)
     settings = [(0x123456, 0, 3), (0x3C4B5A, 2559, 4)]
+    if LANES > 2:
+        settings += [(0x2D1E0F, 1, 8), (0x5A6978, 2558, 5)]
     count = 4000 + 2600
     users = user_signals(case.rng, settings)
     words, marks = make_signal(users, count, seed=81)
@@ -697,32 +777,43 @@ def enable_at_reset():
     for user in range(LANES):
         case.read(5, user_address(user, CONTROL))
 
-    # User 0 has solved and user 1 not yet, so user 1's estimate registers still read 0
-    if not result.slots[0][0].write_cycle < CHIP_CYCLES * 1200 < CHIP_CYCLES * result.slots[1][0].request_chip:
-        raise RuntimeError("enable_at_reset: chip 1200 is not between the first solves of users 0 and 1")
-    for number, register in enumerate((SOLVE_CYCLES, LATE_POWER, WINDOW_POWER)):
-        case.read(1200 + number, user_address(1, register))
+    # User 0 has solved and user 1 (and user 3 at four lanes) not yet, so
+    # their estimate registers still read 0
+    unsolved = [1] if LANES == 2 else [1, 3]
+    for user in unsolved:
+        if not (result.slots[0][0].write_cycle < CHIP_CYCLES * 1200 and 1210 < result.slots[user][0].request_chip):
+            raise RuntimeError(f"enable_at_reset: chips 1200 to 1210 are not between the first solves of users 0 "
+                               f"and {user}")
+    for position, user in enumerate(unsolved):
+        for number, register in enumerate((SOLVE_CYCLES, LATE_POWER, WINDOW_POWER)):
+            case.read(1200 + 3 * position + number, user_address(user, register))
     case.after_estimates()
     for user in range(LANES):
         case.notes.append(f"user {user} first slot at chip {result.slots[user][0].start}")
 
     # TAP STORE CONTENTION
-    # Lane 0's first swap reads its twelve words from about 4 to 27 cycles
-    # after chip A0 + D enters. User 1 (Np = 3) requests the estimate of its
-    # second slot at chip A1 + 2,560 + 783, and its twelve tap writes end
-    # ESTIMATE_CYCLES_NP3 + Ls cycles later. A1 is set so that the writes
-    # end about 20 cycles into the swap chip, among the reads. The other two
-    # segments move A1 a chip either way, so that one segment still meets
-    # the swap if the estimate and solve take about 40 cycles more or less.
+    # The lanes below the last one swap on one chip, and read their twelve
+    # words each from about 4 to 27 cycles per lane after chip A0 + D enters
+    # (4 to 81 cycles for three lanes). The last user (Np = 3) requests the
+    # estimate of its second slot at chip A1 + 2,560 + 783, and its twelve
+    # tap writes end ESTIMATE_CYCLES_NP3 + Ls cycles later. A1 is set so
+    # that the writes end among the reads, about 20 cycles into the swap chip
+    # at two lanes and 45 at four. The other two segments move A1 a chip
+    # either way, so that one segment still meets the swaps if the estimate
+    # and solve take about 40 cycles more or less.
     swap_offset = 30
     pilots = 3
+    writer = LANES - 1
     request_chip = SLOT_CHIPS + SYMBOL_CHIPS * pilots + 15
-    lead = round((ESTIMATE_CYCLES_NP3 + solver_latency() - 20) / CHIP_CYCLES)
+    write_end_cycle = 20 if LANES == 2 else 45
+    lead = round((ESTIMATE_CYCLES_NP3 + solver_latency() - write_end_cycle) / CHIP_CYCLES)
     count = swap_offset + LAG + 48
     for number, shift in enumerate((-1, 0, 1)):
         case.core_reset(RESET_CORE, MIN_RESET_NS)
         write_offset = swap_offset + LAG - request_chip - lead + shift
         settings = [(0x0F0F0F + number, swap_offset, 8), (0x505050 + number, write_offset, pilots)]
+        if LANES > 2:
+            settings[1:1] = [(0x1E1E1E + number, swap_offset, 8), (0x2D2D2D + number, swap_offset, 8)]
         users = user_signals(case.rng, settings)
         words, marks = make_signal(users, count, seed=82 + number)
         writes = []
@@ -730,14 +821,17 @@ def enable_at_reset():
             writes += setup_writes(user, code, offset, user_pilots)
             writes.append((PRE, user_address(user, CONTROL), 1))
         result = case.begin(words, marks, writes)
-        swaps = [record.swap_chip for record in result.slots[0]]
-        if swaps != [swap_offset + LAG] or result.slots[0][0].missed:
-            raise RuntimeError(f"enable_at_reset: lane 0 swaps after chips {swaps}")
-        if len(result.outputs[0]) < 32:
-            raise RuntimeError("enable_at_reset: too few outputs after the contended swap")
+        for lane in range(writer):
+            swaps = [record.swap_chip for record in result.slots[lane]]
+            if swaps != [swap_offset + LAG] or result.slots[lane][0].missed:
+                raise RuntimeError(f"enable_at_reset: lane {lane} swaps after chips {swaps}")
+            if len(result.outputs[lane]) < 32:
+                raise RuntimeError("enable_at_reset: too few outputs after the contended swap")
+        if len(result.slots[writer]) != 2 or result.slots[writer][1].request_chip < SLOT_CHIPS:
+            raise RuntimeError(f"enable_at_reset: user {writer} does not estimate its second slot")
         case.after_estimates()
-        case.notes.append(f"contention segment {number + 1}: user 1 at offset {write_offset}, "
-                          f"lane 0 swap after chip {swaps[0]}, {len(result.outputs[0])} outputs")
+        case.notes.append(f"contention segment {number + 1}: user {writer} at offset {write_offset}, "
+                          f"swap after chip {swap_offset + LAG}, {len(result.outputs[0])} outputs")
     case.finish()
     return case
 
@@ -761,17 +855,25 @@ def resets():
     rng = case.rng
     register_list = all_registers()
 
-    # Traffic, a cfg reset of minimum length and a longer one, then a core reset
+    # Traffic, a cfg reset of minimum length and a longer one, then a core
+    # reset. At four lanes every user delivers chips when the core reset
+    # comes, and the reads after the cfg resets go to users 3 and 2.
     settings = [(0x1F1F1F, 10, 8), (0x2E2E2E, 400, 3)]
+    count = 4100
+    read_after = [user_address(1, OFFSET), user_address(0, CODE)]
+    if LANES > 2:
+        settings += [(0x3D3D3D, 150, 5), (0x4C4C4C, 260, 4)]
+        count = 4400
+        read_after = [user_address(3, OFFSET), user_address(2, CODE)]
     users = user_signals(rng, settings)
-    words, marks = make_signal(users, 4100, seed=71)
+    words, marks = make_signal(users, count, seed=71)
     writes = []
     for user, (code, offset, pilots) in enumerate(settings):
         writes += setup_writes(user, code, offset, pilots, enable_after=user)
     case.begin(words, marks, writes)
     case.after_estimates()
-    case.cfg_reset(3800, MIN_RESET_NS, then_read=user_address(1, OFFSET))
-    case.cfg_reset(3900, 1000.0, then_read=user_address(0, CODE))
+    case.cfg_reset(3800, MIN_RESET_NS, then_read=read_after[0])
+    case.cfg_reset(3900, 1000.0, then_read=read_after[1])
     case.core_reset(RESET_CORE, 900.0)
 
     # Random start states, each ended by a minimum-length reset. In the first
@@ -784,6 +886,9 @@ def resets():
     writes += [(PRE, ADDRESS_CELL_SLOT, int(rng.integers(0, 15))), (0, user_address(0, CONTROL), 1),
                (1, user_address(1, CONTROL), 1), (9, 0x0C, 1), (11, user_address(1, PILOTS), 2),
                (13, user_address(LANES, PILOTS), 4)]
+    if LANES > 2:
+        writes += [(2, user_address(2, CONTROL), 1), (4, user_address(3, CONTROL), 1),
+                   (15, user_address(3, PILOTS), 9)]
     case.begin(words, marks, writes, immediate=True, checks_before=register_list)
     next_chip = case.cfg_reset(600, MIN_RESET_NS, then_read=user_address(1, CODE))
     for address in register_list:
@@ -796,11 +901,16 @@ def resets():
         writes += random_settings(rng, user)
     writes += [(0, user_address(1, CONTROL), 1), (1, user_address(0, CONTROL), 1),
                (3, ADDRESS_CELL_SLOT, int(rng.integers(0, 15))), (7, user_address(1, OFFSET), FRAME_CHIPS + 5)]
+    if LANES > 2:
+        writes += [(2, user_address(3, CONTROL), 1), (4, user_address(2, CONTROL), 1),
+                   (9, user_address(2, OFFSET), FRAME_CHIPS + 9)]
     case.begin(words, marks, writes, immediate=True, checks_before=register_list)
     case.core_reset(RESET_CORE | RESET_CFG, MIN_RESET_NS)
 
     # The block starts afresh
     settings = [(0x5B5B5B, 20, 3), (0x6A6A6A, 300, 8)]
+    if LANES > 2:
+        settings += [(0x797979, 550, 5), (0x888888, 800, 4)]
     users = user_signals(rng, settings)
     words, marks = make_signal(users, 4700, seed=74)
     writes = []
@@ -830,16 +940,35 @@ RUNS = {
 }
 
 
+def select_level(lanes):
+    global LANES, RTL_TOP
+    LANES = lanes
+    RTL_TOP = os.path.join(ROOT, "rtl", LEVELS[lanes][0])
+    return LEVELS[lanes][1]
+
+
 def main(arguments):
+    parser = argparse.ArgumentParser(description="Writes the testbench vectors of one level.")
+    parser.add_argument("--lanes", type=int, choices=sorted(LEVELS), default=2,
+                        help="lane count of the level, 2 for tamarack_eq and 4 for tamarack_eq_l4")
+    parser.add_argument("runs", nargs="*", metavar="RUN", help=f"runs to write, all by default: {', '.join(RUNS)}")
+    options = parser.parse_args(arguments)
+    unknown = [name for name in options.runs if name not in RUNS]
+    if unknown:
+        parser.error(f"unknown runs {', '.join(unknown)}")
+    folder = select_level(options.lanes)
     check_lane_count()
-    names = arguments or list(RUNS)
+    names = options.runs or list(RUNS)
     total_bytes = 0
     for name in names:
         case = RUNS[name]()
-        case.write_files()
-        size = sum(os.path.getsize(os.path.join(CASES, name + suffix))
+        if not case.swapped_users.issuperset(range(LANES)):
+            # Every run writes and loads a tap set of every user, the upper users included
+            raise RuntimeError(f"{name}: only users {sorted(case.swapped_users)} load a tap set")
+        case.write_files(folder)
+        size = sum(os.path.getsize(os.path.join(folder, name + suffix))
                    for suffix in ("_script.hex", "_expect.hex", "_chips.hex")
-                   if os.path.exists(os.path.join(CASES, name + suffix)))
+                   if os.path.exists(os.path.join(folder, name + suffix)))
         total_bytes += size
         print(f"{name}: {case.chip_count} chips, {len(case.outputs)} outputs, {len(case.lines)} script lines, "
               f"{case.simulated_us:.0f} us simulated, {size / 1e6:.2f} MB")

@@ -244,10 +244,10 @@ def test_pending_sets_at_five_lanes():
     assert overlaps >= 30
 
 
-@pytest.mark.parametrize("lanes,late_users", [(5, []), (8, [5, 6, 7])])
+@pytest.mark.parametrize("lanes,late_users", [(4, []), (5, []), (8, [5, 6, 7])])
 def test_missed_swap_from_timing_bound(lanes, late_users):
-    """With every user's pilot field ending on one chip, five lanes meet the swaps and eight do
-    not: the last three users' sets come after the FIR reaches the slot, so MISSED is set.
+    """With every user's pilot field ending on one chip, four and five lanes meet the swaps and
+    eight do not: the last three users' sets come after the FIR reaches the slot, so MISSED is set.
 
     Dropping the queueing of requests behind each other fails here.
     """

@@ -80,7 +80,7 @@ def main():
         # BUILD
         sram = [os.path.join(scan_check.SRAM_VERILOG, name) for name in scan_check.SRAM_MODELS]
         image = os.path.join(args.work, "reset_x.vvp")
-        command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "reset_x_tb", "-o", image, *options,
+        command = ["iverilog", "-g2012", "-DFUNCTIONAL", f"-DDUT={args.top}", "-s", "reset_x_tb", "-o", image, *options,
                    os.path.join(HERE, "reset_x_tb.sv"), *sram, *sources]
         started = time.time()
         with open(os.path.join(args.work, "build.log"), "w") as log:

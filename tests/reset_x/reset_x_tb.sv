@@ -34,7 +34,7 @@ module reset_x_tb;
   wire  [31:0] cfg_rdata;
   wire  [7:0]  scan_out;
 
-  tamarack_eq dut (
+  `DUT dut (
     .clk_core  (clk_core),
     .clk_cfg   (clk_cfg),
     .rst_core_n(rst_core_n),

@@ -420,7 +420,7 @@ def simulate(args, work, netlist_copy, models, report, chains):
     command = [
         "verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "--top-module", "scan_tb",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN",
-        "--x-assign", "unique", "--x-initial", "unique", "-DFUNCTIONAL",
+        "--x-assign", "unique", "--x-initial", "unique", "-DFUNCTIONAL", f"-DDUT={args.top}",
         "--build-jobs", str(args.jobs), "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
         "--Mdir", objects, "-o", "scan_tb",
         os.path.join(HERE, "scan_tb.sv"), netlist_copy, *models,

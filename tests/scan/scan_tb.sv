@@ -21,7 +21,7 @@ module scan_tb;
   wire         cfg_ack;
   wire  [31:0] cfg_rdata;
 
-  tamarack_eq dut (
+  `DUT dut (
     .clk_core  (clk_core),
     .clk_cfg   (clk_cfg),
     .rst_core_n(1'b1),

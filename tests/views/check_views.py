@@ -931,6 +931,7 @@ def supply_nets(db, layout, cell, layers, unnamed):
 def main():
     parser = argparse.ArgumentParser(description="Hand-off views against the routed layout and its sign-off timing.")
     build = os.path.join(ROOT, "build")
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"), help="the level's design description")
     parser.add_argument("--views", default=None, help="folder with the LEF and the timing models")
     parser.add_argument("--gds", default=None)
     parser.add_argument("--odb", default=None)
@@ -947,7 +948,7 @@ def main():
     started = time.time()
     problems = []
     try:
-        with open(require(os.path.join(ROOT, "design.json"), "design description")) as handle:
+        with open(require(args.design, "design description")) as handle:
             top = json.load(handle)["top"]
         result = os.path.join(build, top)
         args.views = os.path.abspath(args.views or os.path.join(result, "views"))
