@@ -542,6 +542,31 @@ clocks, resets,      gap between banks 2 and 3,   the gap; clk_core enters at it
 scan                 clk_core in the middle
 ==================== ============================ ==========================================
 
+The four-lane level follows the same rule from its own first synthesis: the
+scan netlist holds 1,205,112 um2 of standard cells and 671,260 um2 of macros,
+so 56 % needs a core of 3,350,664 um2. With the same aspect and margins the
+die is 1,578.3 um high, rounded to 408 rows, which gives 2,211.84 x
+1,580.04 um with a core of 2,177.28 x 1,542.24 um (55.9 % at the start). It
+is fixed and does not grow. Its floorplan differs from the table above only
+in the tap store and the east pins:
+
+==================== ============================ ==========================================
+object               place (tamarack_eq_l4)       reason
+==================== ============================ ==========================================
+tap store            east core edge at the top of its pins face the four lanes, which the
+                     the band, 10 um below the    placer arranges below it
+                     pin strip of bank 3 (R0),
+                     pins south
+eq_* pins            east edge, below the tap     the output registers sit beside the lanes
+                     store
+==================== ============================ ==========================================
+
+Holding each lane's tap registers in a slice in front of the tap store was
+tried against the placer's arrangement at placement and global route (run
+record P13). It spread the frame select and window broadcasts over the
+746 um of the slices and was 0.38 ns worse at global route, with 14 % more
+wire, so the lanes are left to the placer.
+
 Each macro has a hard keep-out of 10 um on its exposed sides and 4 um in front
 of its pin edge. Beyond that, a strip 30 um deep along the pin edge is held at
 50 % cell density, so that the capture flip-flops sit at the pins and the two

@@ -15,6 +15,8 @@ P9   c1a0d00, flow 2231a3c     2  sign-off          +0.185    0.00   +0.069    0
 P10  c1a0d00, flow 91f3879     2  detailed route    -0.050    -0.05  +0.074    0         n/a  68,067 cells, 61.8 %
 P11  c1a0d00, flow 0b06545     2  sign-off          +0.046    0.00   +0.086    0         0    68,519 cells, 61.9 %
 P12  c1a0d00, flow 215675c     2  sign-off, clean   +0.046    0.00   +0.086    0         0    68,519 cells, 61.9 %
+P13  ac1e47e, flow 9bfdde3     4  global route      -0.272    -1.42  +0.010    0         n/a  79,854 cells, 61.5 % of 2212 x 1580
+P13  ac1e47e, placer's lanes   4  global route      -0.089    -0.49  +0.100    0         n/a  79,742 cells, 61.5 % of 2212 x 1580
 ===  ========================  =  ================  ========  =====  ========  ========  ===  ===================================
 
 WNS and hold are the flow's extracted figures (nominal RC) up to P6 and the
@@ -27,6 +29,13 @@ P11's file for file.
 WNS, TNS and hold of P10 are the flow's global-route figures (slow setup,
 fast hold); its detailed routing was stopped unconverged (run record P10).
 
+P13 is the four-lane level's floorplan comparison: the first line holds the
+lanes in a block in front of the tap store, the second leaves them to the
+placer, which was kept. Its WNS and TNS are the flow's global-route figures
+(slow setup, fast hold).
+
 Records, one for each run or group of runs, under the titles that the run
 numbers above name, and the record of the project's own checks. Pictures:
-`p3_placement.png` (placed), `layout_small.png` (routed, run P11).
+`p3_placement.png` (placed), `layout_small.png` (routed, run P11),
+`p13_placement.png` and `p13_global_route.png` (four lanes, both
+arrangements).

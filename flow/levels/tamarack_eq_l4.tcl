@@ -9,10 +9,12 @@ set die_width 2211.84
 set die_height 1580.04
 
 # TAP STORE AND LANES
-# The tap store sits at the top of the band and the lanes in front of its
-# pins. LANE_BLOCK=0 leaves the lanes to the placer, for comparison.
+# The tap store sits at the top of the band with its pins facing the lanes,
+# which the placer arranges below it. A lane block with each lane's tap
+# registers held in a slice in front of the pins (LANE_BLOCK=1) spread the
+# select and window broadcasts over 746 um and lost 0.38 ns at global route.
 set tap_store_place top
-set lane_block [expr {[info exists ::env(LANE_BLOCK)] ? $::env(LANE_BLOCK) : 1}]
+set lane_block [expr {[info exists ::env(LANE_BLOCK)] ? $::env(LANE_BLOCK) : 0}]
 set lane_block_width 746.0           ;# tap area, flush with the east core edge, um
 set lane_tap_depth 360.0             ;# tap area depth below the tap store's hold strip, um
 set lane_columns 8                   ;# flip-flop columns in each lane's slice
