@@ -289,3 +289,48 @@ or while the units were built (U1, U2), and are fixed in the specification.
      - bench ``scaling`` (both lanes swap on one chip) and ``enable_at_reset``
        (solver writes among a swap's reads), no swap missed. Five swaps at
        L = 5 are not simulated.
+
+Review of the four-lane derivative
+----------------------------------
+
+The plan of ``tamarack_eq_l4`` was read against the requirements, the plan
+and the released block's specification, interface description and run
+records. The four-lane cases of ordinary operation held: output spacing of
+six cycles, four swaps on one chip, the last of four users' tap sets written
+by chip 3,115 against D = 3,700, the register map of users 0 to 3, the cell
+ceiling and IR drop. Two faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - D1
+     - The plan put the four lanes west of the tap store with its pin edge
+       facing them, but every signal pin of the 256x48 SRAM is on its
+       596 um long edge. At R0 or MX on the east edge the pins face south or
+       north, so every tap word would run along that edge first, and four
+       lanes do not fit behind it.
+     - medium
+     - The tap store moves to the top of the band (R0, pins south), with the
+       lanes on its pin side and the east pins below it. A lane block held in
+       front of its pins was compared with the placer's arrangement; the
+       placer's was kept.
+     - run record P13 (placement and global route of both arrangements:
+       worst paths, layer usage, nets across the tap store); the floorplan
+       check's tap store and pin places for the level
+   * - D2
+     - The plan said that 4 users x 2 banks x 16 words fill the 256 words of
+       the tap store; they fill 128.
+     - low
+     - At L = 4 the sets occupy words 0 to 127, 96 of them written, and
+       words 128 to 255 are never addressed (specification, tap words).
+     - the tap store's ``user_in_range`` assertion (address user field below
+       L on every access), which every bench run at L = 4 exercises with
+       reads and writes of users 2 and 3 and which failed every run when its
+       bound was damaged; the vector generator refuses a run in which a user
+       loads no tap set

@@ -1,8 +1,10 @@
 Tamarack-EQ integration notes
 =============================
 
-These notes are for the team that places `tamarack_eq` on the baseband die and
-writes the host software that programs it.
+These notes are for the team that places `tamarack_eq` (two lanes) or
+`tamarack_eq_l4` (four lanes) on the baseband die and writes the host
+software that programs it. Both macros have the same ports, register map,
+clocks and budgets. Figures that differ are given for each level.
 
 Clocks and resets
 -----------------
@@ -52,16 +54,28 @@ scale is fixed: see the specification's FIR section for ``FIR_SHIFT``.
 Physical integration
 --------------------
 
-The macro is a rectangle of 2,079.84 x 1,485.54 um (1.4:1), fixed at RTL
-freeze, with its pins on three sides: ``chip_*`` on the west, ``eq_*`` on the
-east, and the register port, clocks, resets and scan on the north. It uses
-Metal1 to TopMetal1. TopMetal2 is left free for the chip's grid. The block's
-supply pins are its vertical TopMetal1 straps, which the chip's TopMetal2
-straps must cross and connect to by vias.
+Each macro is a rectangle of 1.4:1, fixed at its first synthesis, with its
+pins on three sides: ``chip_*`` on the west, ``eq_*`` on the east, and the
+register port, clocks, resets and scan on the north. It uses Metal1 to
+TopMetal1. TopMetal2 is left free for the chip's grid. The block's supply
+pins are its vertical TopMetal1 straps, which the chip's TopMetal2 straps
+must cross and connect to by vias.
+
+==========================  =====================  =====================
+figure                      tamarack_eq            tamarack_eq_l4
+==========================  =====================  =====================
+outline                     2,079.84 x 1,485.54 um 2,211.84 x 1,580.04 um
+``eq_*`` pins               east edge, above and   east edge, below the
+                            below the tap store    tap store
+TopMetal1 strap pairs       27                     29
+chip VDD straps (k)         0 to 6                 0 to 7
+chip VSS straps (k)         0 to 6                 0 to 6
+feed points, VDD and VSS    189 and 189            232 and 203
+==========================  =====================  =====================
 
 The block's own TopMetal1 straps stand in pairs every 75.6 um, VSS at
-x = 30.88 um and VDD at x = 68.68 um for the first pair, 27 pairs in all, each
-strap 2.2 um wide and running the height of the core.
+x = 30.88 um and VDD at x = 68.68 um for the first pair, each strap 2.2 um
+wide and running the height of the core.
 
 Power grid
 ~~~~~~~~~~
@@ -71,14 +85,14 @@ grid must meet or exceed it:
 
 - TopMetal2 straps run east-west, one VDD and one VSS every 200 um.
 - VDD straps lie at y = 100 + 200k um and VSS straps at y = 200 + 200k um
-  (k = 0 to 6) from the macro's south edge.
+  from the macro's south edge, for k as in the table above.
 - Each chip strap joins every block strap of its net that it crosses, with a
   TopVia2 array over the full crossing (2.2 um by the chip strap's width).
 
 The analysis feeds the block at each crossing as an ideal source on the
-TopMetal1 strap (189 points a net), so the resistance of the chip's straps
-and vias is not in the figure. In release 1.0 (runs P11 and P12) the drop was 0.16 % of the supply on VDD
-(1.89 mV) and 0.12 % on VSS, at 42.5 mW.
+TopMetal1 strap, so the resistance of the chip's straps and vias is not in
+the figure. In release 1.0 (runs P11 and P12) the drop of ``tamarack_eq`` was
+0.16 % of the supply on VDD (1.89 mV) and 0.12 % on VSS, at 42.5 mW.
 
 Fill
 ~~~~
@@ -101,7 +115,7 @@ typical corner (1.2 V, 25 C) with the workload's own activity.
 Views
 -----
 
-``make handoff`` gathers the views into ``build/tamarack_eq/handoff/``: the
+``make handoff LEVEL=NAME`` gathers the views into ``build/NAME/handoff/``: the
 GDS, the LEF abstract, the final Verilog netlist, SPEF at maximum RC (slow
 corner) and minimum RC (fast corner), the SDC of each mode and a timing
 model for the slow and the fast corner. The SPEFs are the sign-off run's own
@@ -143,8 +157,10 @@ The chip's STA must therefore:
 - Take the hold checks at the block's outputs from an earlier arrival than the
   model's table, which is the late one. The sign-off's earliest arrival lies up
   to 0.41 ns below the table on ``eq_*`` at slow and 0.18 ns at fast, 0.20 and
-  0.08 ns on ``cfg_*``, and 0.45 and 0.19 ns on ``scan_out[*]``. A single
-  table per arc cannot carry both.
+  0.08 ns on ``cfg_*``, and 0.45 and 0.19 ns on ``scan_out[*]`` (release 1.0).
+  The model writer (OpenSTA's ``write_timing_model``, whose only options are
+  the scene, the library name and the cell name) writes one table per arc,
+  from the latest path, so the models carry no early clock-to-output arc.
 
 ``tests/views/check_views.py`` holds both models to the sign-off's own port
 timing, arc by arc, within 2 % of the clock period. It times the sign-off's
