@@ -44,7 +44,7 @@ export REPORT_DIR := $(REPORTS)
 export SDC_FILE := $(FUNC_SDC)
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan scan pdn place detail clone cts groute droute repair fill final gds timing cells solver-slack \
+.PHONY: synth floorplan scan pdn place detail clone cts groute droute repair fill eco final gds timing cells solver-slack \
   check-floorplan check-flow ci-flow image final-image clean-flow utilization FORCE
 .DELETE_ON_ERROR:
 
@@ -60,6 +60,7 @@ groute: $(BUILD)/8_global_route.odb
 droute: $(BUILD)/9_detail_route.odb
 repair: $(BUILD)/10_route_repair.odb
 fill: $(BUILD)/11_fill.odb
+eco: $(BUILD)/12_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 timing: $(REPORTS)/6_detail_place_timing.txt
@@ -161,10 +162,18 @@ $(BUILD)/fill.md5: $(BUILD)/10_route_repair.odb flow/fill.tcl $(FLOW_COMMON) FOR
 $(BUILD)/11_fill.odb: $(BUILD)/fill.md5
 	$(call run,$(OPENROAD) -no_init -exit flow/fill.tcl,$(LOGS)/11_fill.log)
 
+# SIGN-OFF ECO
+# Timing is repaired against the sign-off's RC corners on the filled layout,
+# which the final views then take.
+$(BUILD)/eco.md5: $(BUILD)/11_fill.odb flow/eco.tcl flow/scale_spef.py $(BACKEND_COMMON) $(SDC_FILES) FORCE
+	$(stamp)
+$(BUILD)/12_eco.odb: $(BUILD)/eco.md5
+	$(call run,$(OPENROAD) -no_init -exit flow/eco.tcl,$(LOGS)/12_eco.log)
+
 # FINAL VIEWS
 # The database, DEF, netlist and SPEF come from one session. The GDS merges
 # the kit's cell and SRAM layouts into the DEF.
-$(BUILD)/final.md5: $(BUILD)/11_fill.odb flow/final.tcl $(BACKEND_COMMON) $(SDC_FILES) FORCE
+$(BUILD)/final.md5: $(BUILD)/12_eco.odb flow/final.tcl $(BACKEND_COMMON) $(SDC_FILES) FORCE
 	$(stamp)
 $(BUILD)/final.odb: $(BUILD)/final.md5
 	$(call run,$(OPENROAD) -no_init -exit flow/final.tcl,$(LOGS)/final.log)
@@ -316,6 +325,18 @@ reset-check:
 	$(PYTHON) tests/reset_x/reset_x_check.py --design $(DESIGN_JSON) --top $(TOP) --work $(BUILD)/reset_check \
 	  $(if $(RESET_NETLIST),--netlist $(RESET_NETLIST))
 
+# CLOCK TREE REPORT
+# Insertion delay, skew, tree cells and clock network power of each clock in
+# both modes, at every corner that the full sign-off run extracted, with the
+# activity of its workload run.
+SIGNOFF_ACTIVITY := $(SIGNOFF_OUT)/full/activity/activity.tcl
+.PHONY: clock-report
+
+clock-report: $(BUILD)/final.odb
+	$(PYTHON) tests/clock/clock_report.py --database $(BUILD)/final.odb --parasitics $(SIGNOFF_PARASITICS) \
+	  --sdc $(FUNC_SDC) $(SHIFT_SDC) --activity $(SIGNOFF_ACTIVITY) --openroad $(OPENROAD) \
+	  --out $(REPORTS)/clock_report.txt --work $(BUILD)/clock_report
+
 # FULL SIGN-OFF
 # Everything from a clean checkout to GDS, the command's full run, the
 # hand-off views on its parasitics, then the project's own scripts on the
@@ -332,4 +353,5 @@ signoff: gds
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory solver-slack SOLVER_STAGE=final SOLVER_SPEF=$(MAX_RC_SPEF) || status=1; \
 	$(MAKE) --no-print-directory utilization || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
 	exit $$status

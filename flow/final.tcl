@@ -3,7 +3,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/stage_report.tcl
 set_thread_count 8
 
-read_db $result_dir/11_fill.odb
+read_db $result_dir/12_eco.odb
 set ::clock_tree_built 1
 read_constraints
 

@@ -202,7 +202,11 @@ proc port_names {patterns} {
 
 set gap_left [expr {$core_left + $bank_width + $macro_halo}]
 set gap_right [expr {$core_right - $bank_width - $macro_halo}]
-set clock_x [expr {round(($gap_left + $gap_right) / 2.0 / 0.48) * 0.48}]
+# The pin placer puts pins on every other Metal2 track, at the odd ones, so
+# clk_core takes the odd track nearest the middle. Between two of the
+# placer's places its neighbours came 0.28 um from it, closer than the
+# clock net's routing allows.
+set clock_x [expr {(2 * round((($gap_left + $gap_right) / 2.0 / 0.48 - 1) / 2.0) + 1) * 0.48}]
 place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $clock_x $die_height] \
   -pin_size {0.20 0.72} -force_to_die_boundary
 

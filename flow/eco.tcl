@@ -1,0 +1,90 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/stage_report.tcl
+set_thread_count 8
+
+read_db $result_dir/11_fill.odb
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $dont_use_cells
+
+# SIGN-OFF PARASITICS
+# The sign-off extracts with the kit's nominal rules and forms its slow and
+# fast corners by scaling every capacitance by 1.12 and 0.88. The route
+# repair stage's extraction, scaled the same way, gave the sign-off's own
+# slack on release 1.1's first routed layout to the picosecond, so the ECO
+# times each corner as the sign-off does. Fill changed no wire, so that
+# extraction still holds.
+proc scaled_spef {factor name} {
+  global result_dir
+  exec python3 [file dirname [info script]]/scale_spef.py $factor $result_dir/10_route_repair.spef $result_dir/$name
+  return $result_dir/$name
+}
+read_spef -corner slow [scaled_spef 1.12 12_eco_max_rc.spef]
+read_spef -corner fast [scaled_spef 0.88 12_eco_min_rc.spef]
+set before_slack [list [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
+
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+# REPAIR
+# Cells are resized and hold delays added with fill taken out, and only the
+# nets whose pins changed or moved are routed again.
+set block [ord::get_db_block]
+remove_fillers
+set before [net_pins $block]
+global_route -start_incremental
+set eco_margin 0.1                    ;# ns, setup and hold against the sign-off corners
+repair_timing -setup -setup_margin $eco_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $eco_margin -verbose
+detailed_placement
+set rerouted 0
+dict for {name terms} [net_pins $block] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rerouted
+}
+global_route -end_incremental
+if {$rerouted} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+  set route_args [list -output_drc $report_dir/12_eco_drc.rpt -verbose 1]
+  detailed_route {*}$route_args
+  for {set round 1} {$round <= 3} {incr round} {
+    if {[check_antennas] == 0} break
+    repair_antennas $diode_cell -iterations 1
+    detailed_route {*}$route_args
+  }
+}
+set antenna_nets [check_antennas -report_file $report_dir/12_eco_antennas.txt]
+set markers [expr {$rerouted ? [drt::detailed_route_num_drvs] : "unchanged"}]
+
+# FILL
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+write_db $result_dir/12_eco.odb
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $result_dir/12_eco.spef
+exec python3 [file dirname [info script]]/scale_spef.py 1.12 $result_dir/12_eco.spef $result_dir/12_eco_max_rc.spef
+exec python3 [file dirname [info script]]/scale_spef.py 0.88 $result_dir/12_eco.spef $result_dir/12_eco_min_rc.spef
+read_spef -corner slow $result_dir/12_eco_max_rc.spef
+read_spef -corner fast $result_dir/12_eco_min_rc.spef
+write_stage_report 12_eco "extracted, nominal rules scaled to the sign-off's maximum and minimum RC" [list \
+  [format "before the ECO: slow setup WNS %.3f ns, fast hold WNS %.3f ns, slow hold WNS %.3f ns" {*}$before_slack] \
+  "$rerouted nets routed again" "router markers $markers" "antenna nets $antenna_nets"]
