@@ -1,122 +1,133 @@
 # Tamarack-EQ
 
 Tamarack-EQ is the chip-level LMMSE equalizer for the HSUPA users of one cell,
-hardened as the macro `tamarack_eq` on IHP SG13G2. It takes the two-antenna
-chip stream at 3.84 Mcps, estimates each user's channel from the DPCCH pilot
-field of every slot, solves a 12-tap equalizer per antenna through a 32-point
-circulant solve with a fixed latency, and filters the user's chips with it on
-one lane per user. It runs at 122.88 MHz with five kit SRAMs (four 512x64 for
-the chip buffer, one 256x48 for the taps) and a 50 MHz register port.
+hardened on IHP SG13G2. It takes the two-antenna chip stream at 3.84 Mcps,
+estimates each user's channel from the DPCCH pilot field of every slot,
+solves a 12-tap equalizer per antenna through a 32-point circulant solve with
+a fixed latency, and filters the user's chips with it on one lane per user.
+It runs at 122.88 MHz with five kit SRAMs (four 512x64 for the chip buffer,
+one 256x48 for the taps) and a 50 MHz register port. Two macros are built
+from the same RTL: `tamarack_eq` with two lanes (release 1.0) and
+`tamarack_eq_l4` with four lanes (release 1.1, in progress).
 
-![routed layout of release 1.0, runs P11 and P12](runs/layout_small.png)
+![routed layout of tamarack_eq, run P14](runs/layout_small.png)
 
-The design is **signed off**. `make signoff` from a fresh clone of commit
-215675c with an empty build folder (run P12) rebuilt every result from the
-RTL, gave SIGNOFF PASS (30 checks, the record check against run P11's
-figures included) and passed every script of our own. Its layout equals the
-working build P11 file for file. Release 1.0 is commit 215675c: on the same
-clean clone, `signoff run signoff/tamarack_eq.toml --release` gave
-SIGNOFF PASS with the release bars (run record P12).
+`tamarack_eq` is **signed off** on its rebuilt layout (run P14): `make
+signoff LEVEL=tamarack_eq` on the working build of commit d97c263, with the
+RTL of release 1.1 (lane registers sized from `LANES`) and the new sign-off
+ECO stage, gave SIGNOFF PASS (30 checks, record 21 of 21) and passed every
+own script. `tamarack_eq_l4` is **not signed off**: its layout (run P15) is globally
+routed on its fixed outline with no overflow and -0.003 ns of setup at the
+flow's estimate, and its detailed routing had only started when this round
+ended. The first attempt stopped at two spacing markers at the clk_core pin,
+which commit d97c263 fixes in the floorplan. Release 1.1 is not made (see Closed and open).
 
 ## Targets and results
 
-Layout figures come from the sign-off run of P11 (flow 0b06545, run record
-P11, figures in `runs/signoff.csv`), whose layout the clean rebuild P12 of
-release 1.0 (commit 215675c) reproduced file for file, with the same
-figures. Timing is extracted, at maximum RC for setup and
-minimum RC for hold, with 5 % OCV.
+Figures of `tamarack_eq` come from the full sign-off run of P14 (working
+build, commit d97c263, RTL ac1e47e), extracted at maximum RC for setup and minimum RC for
+hold, with 5 % OCV. Figures of `tamarack_eq_l4` come from the bench at L = 4
+and from run P15 (global route, the flow's estimate).
 
-| target | required | measured | source |
-|---|---|---|---|
-| clk_core setup, slow corner, max RC, 5 % OCV, 250 ps uncertainty | slack >= 0 | +0.046 ns (func), +2.786 ns (shift) | sign-off, run P11 |
-| hold at slow and fast, 50 ps uncertainty | slack >= 0 | +0.331 ns slow, +0.086 ns fast (func); +0.086 ns fast (shift) | sign-off, run P11 |
-| clk_cfg 50 MHz, scan shift 25 MHz | slack >= 0 | met in both modes (slack check passes) | sign-off, run P11 |
-| port budgets: chips 3.7 ns in, results 3.3 ns out, register port 10 ns | as specified | SDC check passes; clk_core port registers within 0.137 ns of the mean clock arrival at slow | sign-off, run P11 |
-| slew, capacitance, fanout 8 | Liberty limits | no violation (electrical passes) | sign-off, run P11 |
-| register clock-pin slew at typical | <= 150 ps | 50.8 ps | sign-off, run P11 |
-| outline | 1.4:1, fixed | 2,079.84 x 1,485.54 um (1.4001) | sign-off, run P11 |
-| starting utilization | 56 % | 56.73 %, 61.9 % at the end | floorplan check and final report, run P11 |
-| pin sides | chips west, results east, port, clocks, resets north | floorplan check passes | run P11 |
-| layers | Metal1 to TopMetal1 | no signal above TopMetal1 (routing check passes) | sign-off, run P11 |
-| static IR drop, fed at the chip strap crossings | 3 % per rail | VDD 0.158 % (1.89 mV), VSS 0.124 % at 42.5 mW | sign-off, run P11 |
-| DRC, LVS, antennas, routing | clean | 0 DRC violations, LVS passes, 0 antenna violations, 0 opens and shorts | sign-off, run P11 |
-| solver latency | fixed, <= 448 cycles | 234 cycles for every user and slot | sign-off bench, run P11 |
-| solver stage balance | every stage within 1.5 ns of the worst | spread 1.266 ns (0.362 to 1.628 ns), 15 of 15 stages, on the sign-off's maximum-RC SPEF | solver slack script, run P11 |
-| throughput | 3.84 Mcps per lane | 3.84 Mcps per lane (7.68 over 2 lanes) | sign-off bench, run P11 |
-| lane count | 2 to 5, nearest 32,000 logic cells | L = 2 (every L is above 32,000) | specification, Lane count |
-| register cloning record | fanout and cone slack before and after | 1,923 FIR and tap-store registers considered, 42 chosen, 61 clones (`runs/p11_clone_registers.txt`) | run P11 |
-| bench quality | coverage 90 %, mutants 85 % and 70 % | lines 99.3 %, branches 98.1 %; mutants 27 of 30 and 18 of 20 | sign-off, run P11 |
-| RTL equal to the final netlist | rtl check passes | passes, 7 of 7 items (14 of 27,804 points on random runs) | sign-off, run P11 |
-| timing models against sign-off port timing | within 2 % of the period | 0 of 439 arcs beyond, largest +0.091 ns slow, +0.038 ns fast | view check, run P11 |
+| target | required | tamarack_eq (P14) | tamarack_eq_l4 | source |
+|---|---|---|---|---|
+| clk_core setup, slow, max RC, 5 % OCV, 250 ps uncertainty | slack >= 0 | +0.113 ns (func), +2.947 ns (shift) | -0.003 ns at global route (flow) | sign-off P14; P15 |
+| hold at slow and fast, 50 ps uncertainty | slack >= 0 | +0.338 ns slow, +0.101 ns fast | +0.100 ns at global route (flow) | sign-off P14; P15 |
+| clk_cfg 50 MHz, scan shift 25 MHz | slack >= 0 | met in both modes | not routed | sign-off P14 |
+| port budgets: chips 3.7 ns in, results 3.3 ns out, register port 10 ns | as specified | SDC check passes; port registers within 0.238 ns of the mean clock arrival at slow | SDC passes (early sign-off in CI) | sign-off P14; CI |
+| slew, capacitance, fanout 8 | Liberty limits | no violation | not routed | sign-off P14 |
+| register clock-pin slew at typical | <= 150 ps | 66.4 ps | not routed | sign-off P14 |
+| outline | 1.4:1, fixed | 2,079.84 x 1,485.54 um | 2,211.84 x 1,580.04 um (1.3999) | goals in `signoff/NAME.toml` |
+| starting utilization | 56 % | 56.65 % | 55.88 % | floorplan check |
+| pin sides | chips west, results east, port, clocks, resets north | pass | pass | floorplan check |
+| layers | Metal1 to TopMetal1 | pass | pass (placement) | sign-off P14; floorplan check |
+| static IR drop, fed at the chip strap crossings | 3 % per rail | 0.117 % (1.41 mV) at 42.60 mW | not run | sign-off P14 |
+| DRC, LVS, antennas, routing | clean | 0 DRC violations, LVS passes, 0 antenna violations, 0 router markers | not routed | sign-off P14 |
+| solver latency | fixed, <= 448 cycles | 234 cycles, every user and slot | 234 cycles, every user and slot | bench |
+| solver stage balance | every stage within 1.5 ns of the worst | spread 1.084 ns (0.682 to 1.766 ns), 15 of 15 stages | not run (needs the sign-off SPEF) | `make solver-slack`, P14 |
+| throughput | 3.84 Mcps per lane | 7.68 Mcps over 2 lanes | 15.36 Mcps over 4 lanes | bench |
+| register cloning record | fanout and cone slack before and after | 43 registers, 62 clones (`runs/p14_clone_registers.txt`) | 43 registers, 101 clones (`runs/p15_clone_registers.txt`) | cloning stage |
+| bench quality | coverage 90 %, mutants 26/30 and 14/20 | lines 99.3 %, branches 98.1 %; 27/30, 18/20 | lines 99.3 %, branches 98.5 %; 27/30, 19/20 | `make bench` |
+| RTL equal to the final netlist | rtl check passes | passes, 7 of 7 (12 of 27,783 points on random runs) | not routed | sign-off P14 |
+| timing models against sign-off port timing | within 2 % of the period | 0 of 439 arcs beyond, largest +0.093 ns slow, +0.039 ns fast | not routed | view check, P14 |
+| clock tree (own report) | figures only | clk_core 2.162 to 2.747 ns at slow, skew 0.585 ns, 1,625 buffers and 5 gates; 17.0 mW of 42.6 mW at typical | not routed | `make clock-report`, P14 |
 
 ## RTL freeze
 
-The RTL is frozen at commit c1a0d00, its last change (solver stages rebalanced
-on placed timing). The routed runs P5 to P11 use it unchanged. A later RTL
-change needs a reason from a report, a review or a failing test, named in its
-commit. The outline, 2,079.84 x 1,485.54 um, was fixed with it and is held by
-two goals in `signoff/tamarack_eq.toml`.
+Release 1.0 froze the RTL at c1a0d00. Release 1.1 changed it once, at
+ac1e47e, for the release review's finding on the lane registers and for the
+four-lane top; the routed runs P13 and P14 use that RTL. A later change needs
+a reason from a report, a review or a failing test, named in its commit. The
+outlines are held by goals in `signoff/tamarack_eq.toml` and
+`signoff/tamarack_eq_l4.toml`.
 
 ## Closed and open
 
-Closed:
-- Specification, interface description, integration notes and review table
-  in `doc/`; bit-exact NumPy model with its tests.
-- Full RTL at L = 2, passing all bench runs bit-exact against the model, on
-  the RTL and on both netlists, with coverage and mutants in CI.
-- A synthesis that keeps the RTL's registers, and register cloning that
-  keeps each copy's next-state cone on its original, so the `rtl` check
-  passes on the final netlist (run records P10 and P11).
-- The routed layout of run P11 on the fixed outline: every check of the
-  full sign-off run passed but `structure`, whose only failure was an allow
-  entry that no longer matched anything. The entry was removed and
-  `signoff run --only structure` passed on the same layout.
-- The clean rebuild P12: `make signoff` from a fresh clone of 215675c gave
-  SIGNOFF PASS and passed every own script, with the same figures as P11.
-- The project's own scripts on P11 and P12, each seen to fail on a damaged input
-  (run record of the own checks): scan shift through all eight chains,
-  four-state reset, floorplan and scan check, solver stage slack on the
-  sign-off's parasitics, utilization and the view check.
-- `make handoff` gathers the hand-off views; the timing models carry the
-  sign-off's OCV and agree with its port timing within 2 % of the period.
+Closed in this round (release 1.1 work):
+- The four-lane top `tamarack_eq_l4` beside `tamarack_eq`. Both tops include
+  one port list and one body, so both levels name their registers alike.
+  `make ... LEVEL=tamarack_eq_l4` selects it; every level has its own
+  design description, settings file (`flow/levels/`), build folder,
+  sign-off configuration, IR feed points and hand-off folder.
+- `tap_flight_lane`, `tap_return_lane` and `tap_set_clear_user` are sized
+  from `LANES` (six flip-flops fewer at two lanes). `tamarack_eq` was rebuilt
+  from synthesis on its fixed outline (run P14) and signed off again.
+- Synthesis and the register alias list read the design through one file,
+  `flow/synth_read.tcl`.
+- The outline of `tamarack_eq_l4`, fixed from its first synthesis by the
+  rule of release 1.0 and held by goals; the lock's limits of the level are
+  included.
+- The four-lane floorplan was chosen at placement and global route against a
+  lane block held in front of the tap store (run record P13). The placer's
+  arrangement was 0.38 ns better and used 14 % less wire, so the tap store
+  sits at the top of the band with its pins facing the lanes, and the lanes
+  are left to the placer. `tamarack_eq` keeps its floorplan.
+- The bench runs at either lane count (bench define `TAMARACK_EQ_L4`,
+  vectors in `tests/cases/l4/` from `tests/generate_cases.py --lanes 4`). At
+  L = 4 it checks six-cycle spacing, stalls and one solver latency for all
+  four users, covers users 2 and 3 in every run, and exercises the tap
+  store's `user_in_range` assertion (review finding D2).
+- A sign-off ECO stage (`flow/eco.tcl`, stage `12_eco`) times the filled
+  layout with the flow's extraction scaled to the sign-off's RC corners,
+  which reproduced the sign-off's slack exactly, and repairs the last
+  violations by resizing and hold delays.
+- A clock-tree report of our own (`make clock-report`, in `make signoff`),
+  a utilization script that fails on a missing or damaged report, and the
+  scan, reset and view checks for either level.
+- CI runs both levels side by side (lock, design, bench, coverage, mutants,
+  flow through global placement, floorplan check, early sign-off).
 
 Open:
-- `signoff/pending` is empty. The front end of synthesis stands twice, in
-  `flow/synth.tcl` and in `flow/register_aliases.tcl`, which must give the
-  same register names; a shared file would change the released synthesis
-  script, so it was left for a later change.
+- `tamarack_eq_l4` has no routed, signed-off layout yet (run record P15).
+  Its first detailed routing stopped at two spacing markers between the
+  clk_core pin and its neighbours on the north edge; with the pin fix the
+  rebuild reached global route with no overflow. Detailed routing, route
+  repair, the sign-off ECO, the full sign-off, its solver stage table, clock
+  report, hand-off views and IR figure at the four-lane workload are still
+  to run.
+- No clean rebuild from a fresh clone has been made for either level in
+  release 1.1, and no `--release` run; release 1.1 is not made.
+- The working build of `tamarack_eq` (P14) ran through stages whose scripts
+  were later edited without changing their result (the floorplan database
+  was compared byte for byte); its sign-off ECO ran once by hand before
+  `make signoff`.
+- `runs/signoff.csv` still holds release 1.0's figures; the record check of
+  P14 passed against them, but the file was not rewritten with `--record`.
+- The timing models carry one late clock-to-output table an arc. OpenSTA's
+  model writer has no option for an early one, so the integration notes keep
+  their statement on output hold.
 - DRC density is not checked by the sign-off command, the block carries no
   density fill, and the kit's SRAMs are black boxes in LVS.
-- Setup at slow has 46 ps of margin, on a path from lane 1's selected taps,
-  south of the tap store, to its multiplier north of it.
-- Mutant survivors that the ports cannot show under the specification:
-  - `user_chip` never reset: it is read only while the estimator is
-    active, and a user becomes active only at a frame match, which reloads it
-    in the same cycle.
-  - `words_left` not counting down: the extra prefetch reads have the lowest
-    priority at the chip buffer, their words are never used, and the next
-    start clears the queue.
-  - the clock gate's test enable stuck at 0: only the solver's gate is
-    affected, and its pipeline has no enables, so clocking it while idle
-    changes no port.
-  - the core-ready synchronizer's first stage stuck at 1: `cfg_ack` also
-    waits for the synchronized done level, which can't rise earlier.
-  - `sample_last` stuck at 1: the estimate reaches the solver two cycles
-    earlier with the same values, which the specification allows.
-- Registers sized for five lanes (`tap_flight_lane`, `tap_return_lane`,
-  `tap_set_clear_user`) keep their constant upper bits as flip-flops, about a
-  dozen in all. The `rtl` check passes with them, so they were not resized.
-- The cell count is well above the plan's 32,000 at every lane count, mainly
+- Mutant survivors that the ports cannot show under the specification, at
+  both levels: `user_chip` never reset, `words_left` not counting down, the
+  solver clock gate's test enable stuck at 0, and the core-ready
+  synchronizer's first stage stuck at 1; at L = 2 also `sample_last` stuck
+  at 1 (not drawn at L = 4). Reasons in the run record of the own checks and
+  below.
+- The L = 4 workload does not cross a user frame end (L = 2 covers it on the
+  same RTL); `FLAGS.MISSED` is reached at neither level.
+- The cell count is well above the plan's 32,000 at both levels, mainly
   because the kit has no full-adder cell.
-- The noise term counts a user's own data channels as noise, which pulls the
-  weights toward a matched filter when the data channels are strong (model
-  note in the specification).
-- The timing models carry one clock-to-output table an arc, the late one, so
-  the chip takes output hold from an earlier arrival (integration notes).
-
-The SDC sets no slew limit on clock paths, so no clock-path slew script is
-needed; the sign-off command reads register clock pins at the typical corner.
-The block has one level, so flat timing across a hierarchy does not apply.
 
 ## Use
 
@@ -124,11 +135,12 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the model tests, `signoff run` on the lock, design and bench with
-coverage and mutants, the flow through global placement with the flow and
-floorplan checks, and `signoff run --early` on the placed database.
+It runs the model tests once and, for both levels side by side, `signoff
+run` on the lock, design and bench with coverage and mutants, the flow
+through global placement with the flow and floorplan checks, and `signoff
+run --early` on the placed database.
 
-    make signoff
+    make signoff LEVEL=tamarack_eq        (or LEVEL=tamarack_eq_l4)
 
 rebuilds everything from the RTL to GDS, runs the full `signoff run`, writes
 the hand-off views from its parasitics, then runs the project's own scripts
@@ -136,15 +148,17 @@ on the final layout: the scan shift simulation through every chain, the
 four-state reset simulation, the floorplan and scan check, the solver's
 per-stage slack table on the sign-off's maximum-RC SPEF (spread at most
 1.5 ns) and utilization at the start and at the end, and holds the timing
-models and the LEF to the sign-off run (view check). It fails unless every
-one of them passes. Other targets:
-`make gds`, `make handoff`, `make view-check`, `make solver-slack`,
-`make scan-check`, `make reset-check`, `make final-image`.
+models and the LEF to the sign-off run (view check), and writes the clock-tree
+report. It fails unless every one of them passes. Other targets, each with
+`LEVEL=`: `make gds`, `make eco`, `make handoff`, `make view-check`,
+`make solver-slack`, `make scan-check`, `make reset-check`,
+`make clock-report`, `make utilization`, `make final-image`.
+`LANE_BLOCK=1` builds the four-lane level with the lane block of run P13.
 
 ## Hand-off views
 
-`make handoff`, after the full sign-off run, writes into
-`build/tamarack_eq/handoff/`: the GDS, the LEF abstract, the final netlist,
+`make handoff LEVEL=NAME`, after the full sign-off run, writes into
+`build/NAME/handoff/`: the GDS, the LEF abstract, the final netlist,
 SPEF at maximum and minimum RC (the sign-off's own extraction), the SDC of
 each mode, and a timing model for the slow and for the fast corner, each
 written in a session with only its own corner loaded.
@@ -161,11 +175,11 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | folder | content |
 |---|---|
 | `doc/` | specification, interface, integration notes, design review |
-| `rtl/` | SystemVerilog, one module per file, top `tamarack_eq.sv` |
+| `rtl/` | SystemVerilog, one module per file, tops `tamarack_eq.sv` and `tamarack_eq_l4.sv` with their shared port list and body |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact NumPy model |
-| `tests/` | model tests, generated vectors (`tests/cases/`, from `tests/generate_cases.py`), scan, reset and view checks |
+| `tests/` | model tests, generated vectors (`tests/cases/` and `tests/cases/l4/`, from `tests/generate_cases.py`), scan, reset, view, clock and utilization checks |
 | `constraints/` | `func.sdc`, `shift.sdc` and the crossing bounds |
-| `flow/` | one Yosys or OpenROAD script per stage |
-| `signoff/` | sign-off configuration with the specification's limits, pending list, IR feed points (`power_sources.toml`, from `power_sources.py`) |
+| `flow/` | one Yosys or OpenROAD script per stage, level settings in `flow/levels/` |
+| `signoff/` | sign-off configuration of each level with the specification's limits, pending list, IR feed points (`power_sources*.toml`, from `power_sources.py`) |
 | `runs/` | run table, run records, layout pictures, sign-off figures |
