@@ -45,12 +45,21 @@ global route           -0.003    +0.100    0         79,755, 61.5 %
 =====================  ========  ========  ========  =========================
 
 The cloning table with every candidate is ``p15_clone_registers.txt``.
-Detailed routing of this build had started when the round ended; no
-later stage ran.
+Detailed routing of this build converged, where the first attempt did
+not::
+
+    [INFO DRT-0199]   Number of violations = 493.
+    [INFO DRT-0199]   Number of violations = 48.
+    [INFO DRT-0199]   Number of violations = 33.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Its antenna repair pass was running when the round ended; no later stage
+ran.
 
 Not done
 --------
 
-- Detailed routing, route repair, the sign-off ECO, the full sign-off, the
+- The end of detailed routing (antennas), route repair, the sign-off ECO,
+  the full sign-off, the
   hand-off views, the solver stage table on the sign-off's parasitics, the
   clock-tree report and the IR figure at the four-lane workload power.

@@ -18,7 +18,7 @@ P12  c1a0d00, flow 215675c     2  sign-off, clean   +0.046    0.00   +0.086    0
 P13  ac1e47e, flow 9bfdde3     4  global route      -0.272    -1.42  +0.010    0         n/a  79,854 cells, 61.5 % of 2212 x 1580
 P13  ac1e47e, placer's lanes   4  global route      -0.089    -0.49  +0.100    0         n/a  79,742 cells, 61.5 % of 2212 x 1580
 P14  ac1e47e, flow d97c263     2  sign-off          +0.113    0.00   +0.101    0         0    68,259 cells, 61.9 %
-P15  ac1e47e, flow d97c263     4  global route      -0.003    -0.00  +0.100    0         n/a  79,755 cells, 61.5 % of 2212 x 1580
+P15  ac1e47e, flow d97c263     4  detailed route    -0.003    -0.00  +0.100    0         0    79,755 cells, 61.5 % of 2212 x 1580
 ===  ========================  =  ================  ========  =====  ========  ========  ===  ===================================
 
 WNS and hold are the flow's extracted figures (nominal RC) up to P6 and the
@@ -34,7 +34,8 @@ fast hold); its detailed routing was stopped unconverged (run record P10).
 P14 is ``tamarack_eq`` rebuilt for the resized lane registers, with the
 sign-off ECO stage; its first sign-off before the ECO missed setup by
 37 ps. P15 is the four-lane working build after the clk_core pin fix; its
-detailed routing had only started.
+detailed routing reached 0 markers in three passes (WNS, TNS and hold
+are its global-route figures).
 
 P13 is the four-lane level's floorplan comparison: the first line holds the
 lanes in a block in front of the tap store, the second leaves them to the

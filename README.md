@@ -18,8 +18,8 @@ RTL of release 1.1 (lane registers sized from `LANES`) and the new sign-off
 ECO stage, gave SIGNOFF PASS (30 checks, record 21 of 21) and passed every
 own script. `tamarack_eq_l4` is **not signed off**: its layout (run P15) is globally
 routed on its fixed outline with no overflow and -0.003 ns of setup at the
-flow's estimate, and its detailed routing had only started when this round
-ended. The first attempt stopped at two spacing markers at the clk_core pin,
+flow's estimate, and its detailed routing reached 0 markers in three passes
+before this round ended, in its antenna pass. The first attempt stopped at two spacing markers at the clk_core pin,
 which commit d97c263 fixes in the floorplan. Release 1.1 is not made (see Closed and open).
 
 ## Targets and results
@@ -101,8 +101,8 @@ Open:
 - `tamarack_eq_l4` has no routed, signed-off layout yet (run record P15).
   Its first detailed routing stopped at two spacing markers between the
   clk_core pin and its neighbours on the north edge; with the pin fix the
-  rebuild reached global route with no overflow. Detailed routing, route
-  repair, the sign-off ECO, the full sign-off, its solver stage table, clock
+  rebuild reached global route with no overflow and detailed routing reached
+  0 markers. The antenna pass, route repair, the sign-off ECO, the full sign-off, its solver stage table, clock
   report, hand-off views and IR figure at the four-lane workload are still
   to run.
 - No clean rebuild from a fresh clone has been made for either level in
