@@ -145,13 +145,13 @@ $(BUILD)/9_detail_route.odb: $(BUILD)/droute.md5
 
 # Route repair runs twice. The second round takes the few nets that the
 # first round's hold buffers and reroutes brought back near a limit.
-$(BUILD)/repair.md5: $(BUILD)/9_detail_route.odb flow/route_repair.tcl $(BACKEND_COMMON) $(SDC_FILES) FORCE
+$(BUILD)/repair.md5: $(BUILD)/9_detail_route.odb flow/route_repair.tcl flow/reroute.tcl $(BACKEND_COMMON) $(SDC_FILES) FORCE
 	$(stamp)
 $(BUILD)/10_route_repair_1.odb: $(BUILD)/repair.md5
 	REPAIR_INPUT=9_detail_route REPAIR_OUTPUT=10_route_repair_1 \
 	  $(call run,$(OPENROAD) -no_init -exit flow/route_repair.tcl,$(LOGS)/10_route_repair_1.log)
 
-$(BUILD)/repair_2.md5: $(BUILD)/10_route_repair_1.odb flow/route_repair.tcl $(BACKEND_COMMON) $(SDC_FILES) FORCE
+$(BUILD)/repair_2.md5: $(BUILD)/10_route_repair_1.odb flow/route_repair.tcl flow/reroute.tcl $(BACKEND_COMMON) $(SDC_FILES) FORCE
 	$(stamp)
 $(BUILD)/10_route_repair.odb: $(BUILD)/repair_2.md5
 	REPAIR_INPUT=10_route_repair_1 REPAIR_OUTPUT=10_route_repair \
@@ -165,7 +165,7 @@ $(BUILD)/11_fill.odb: $(BUILD)/fill.md5
 # SIGN-OFF ECO
 # Timing is repaired against the sign-off's RC corners on the filled layout,
 # which the final views then take.
-$(BUILD)/eco.md5: $(BUILD)/11_fill.odb flow/eco.tcl flow/scale_spef.py $(BACKEND_COMMON) $(SDC_FILES) FORCE
+$(BUILD)/eco.md5: $(BUILD)/11_fill.odb flow/eco.tcl flow/reroute.tcl flow/scale_spef.py $(BACKEND_COMMON) $(SDC_FILES) FORCE
 	$(stamp)
 $(BUILD)/12_eco.odb: $(BUILD)/eco.md5
 	$(call run,$(OPENROAD) -no_init -exit flow/eco.tcl,$(LOGS)/12_eco.log)

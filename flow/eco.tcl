@@ -1,6 +1,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/stage_report.tcl
+source [file dirname [info script]]/reroute.tcl
 set_thread_count 8
 
 read_db $result_dir/11_fill.odb
@@ -24,21 +25,6 @@ read_spef -corner slow [scaled_spef 1.12 12_eco_max_rc.spef]
 read_spef -corner fast [scaled_spef 0.88 12_eco_min_rc.spef]
 set before_slack [list [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
 
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set terms {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend terms [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
-
 # REPAIR
 # Cells are resized and hold delays added with fill taken out, and only the
 # nets whose pins changed or moved are routed again.
@@ -50,26 +36,9 @@ set eco_margin 0.1                    ;# ns, setup and hold against the sign-off
 repair_timing -setup -setup_margin $eco_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $eco_margin -verbose
 detailed_placement
-set rerouted 0
-dict for {name terms} [net_pins $block] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr rerouted
-}
+set rerouted [unroute_changed $block $before]
 global_route -end_incremental
-if {$rerouted} {
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-  set route_args [list -output_drc $report_dir/12_eco_drc.rpt -verbose 1]
-  detailed_route {*}$route_args
-  for {set round 1} {$round <= 3} {incr round} {
-    if {[check_antennas] == 0} break
-    repair_antennas $diode_cell -iterations 1
-    detailed_route {*}$route_args
-  }
-}
-set antenna_nets [check_antennas -report_file $report_dir/12_eco_antennas.txt]
-set markers [expr {$rerouted ? [drt::detailed_route_num_drvs] : "unchanged"}]
+lassign [route_again 12_eco $rerouted] markers antenna_nets
 
 # FILL
 filler_placement $fill_cells

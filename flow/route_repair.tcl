@@ -1,6 +1,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/stage_report.tcl
+source [file dirname [info script]]/reroute.tcl
 set_thread_count 8
 
 set input $::env(REPAIR_INPUT)
@@ -17,21 +18,6 @@ read_spef $result_dir/$input.spef
 # routed layout doubled the worst SRAM input slew, because its new buffers
 # have no wires until they are routed and were sized on wrong loads. Nets whose pins were added, moved
 # or resized lose their wires, and the router connects them again.
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set terms {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend terms [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
-
 set block [ord::get_db_block]
 set before [net_pins $block]
 global_route -start_incremental
@@ -90,13 +76,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_
   -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
-set rerouted 0
-dict for {name terms} [net_pins $block] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr rerouted
-}
+set rerouted [unroute_changed $block $before]
 
 # MARKED NETS
 # The router can end a stage with a few shorts over the tap store, where
@@ -125,18 +105,7 @@ if {[file exists $marker_report]} {
 puts "marked nets routed again: [llength $marked_nets]"
 global_route -end_incremental
 
-if {$rerouted} {
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-  set route_args [list -output_drc $report_dir/${output}_drc.rpt -verbose 1]
-  detailed_route {*}$route_args
-  for {set round 1} {$round <= 3} {incr round} {
-    if {[check_antennas] == 0} break
-    repair_antennas $diode_cell -iterations 1
-    detailed_route {*}$route_args
-  }
-}
-set antenna_nets [check_antennas -report_file $report_dir/${output}_antennas.txt]
-set markers [expr {$rerouted ? [drt::detailed_route_num_drvs] : "unchanged"}]
+lassign [route_again $output $rerouted] markers antenna_nets
 
 write_db $result_dir/$output.odb
 
