@@ -281,7 +281,9 @@ FORCE:
 
 # TESTS AND SIGN-OFF
 # CI runs the model tests once and each level's bench, flow through global
-# placement and early sign-off, the two levels side by side.
+# placement and early sign-off, the two levels side by side. Within a level
+# the bench runs beside the flow, and the checks of the placed design beside
+# each other.
 LEVELS := tamarack_eq tamarack_eq_l4
 .PHONY: model-test bench early ci ci-level $(addprefix ci-,$(LEVELS))
 
@@ -297,7 +299,7 @@ early: $(BUILD)/5_global_place.odb
 ci-level: bench ci-flow early
 
 $(addprefix ci-,$(LEVELS)):
-	$(MAKE) --no-print-directory ci-level LEVEL=$(@:ci-%=%)
+	$(MAKE) --no-print-directory -j3 ci-level LEVEL=$(@:ci-%=%)
 
 ci: model-test
 	$(MAKE) --no-print-directory -j2 $(addprefix ci-,$(LEVELS))
@@ -341,10 +343,12 @@ clock-report: $(BUILD)/final.odb
 # Everything from a clean checkout to GDS, the command's full run, the
 # hand-off views on its parasitics, then the project's own scripts on the
 # final layout. Every step runs, and the target fails if any of them failed
-# or the verdict is other than SIGNOFF PASS.
+# or the verdict is other than SIGNOFF PASS. SIGNOFF_FLAGS=--record makes the
+# run rewrite the level's rows of runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: gds
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_OUT)/full.log; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full 2>&1 | tee $(SIGNOFF_OUT)/full.log; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/full.log || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory view-check || status=1; \
