@@ -43,7 +43,9 @@ Plan review
      - bench ``workload``: user 0 (Np = 3) has two sets pending in every slot
        and every output is compared with the model; model
        ``test_pending_sets_at_five_lanes`` (L = 5, Np = 3, 4 and 8, on the
-       model's timing bounds). The bench runs at L = 2 only.
+       model's timing bounds). The bench also runs at L = 4, where the
+       ``workload`` run compares every output of its four users (user 0 at
+       Np = 3) with the model.
    * - 3
      - The throughput goal of 15.3 Mcps in all could fail at L = 3.
      - high

@@ -32,6 +32,43 @@ set block [ord::get_db_block]
 remove_fillers
 set before [net_pins $block]
 global_route -start_incremental
+
+# CAPACITANCE
+# A hold delay cell can meet its 300 fF limit at nominal RC and break it at
+# maximum RC (hold30559 of the first four-lane sign-off, 317 fF). Every driver
+# over its limit at the sign-off corners gets a buffer beside it, which takes
+# its load and keeps its delay.
+proc capacitance_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(max capacitance|Pin +Limit +Cap +Slack|-+|\s*)$} $line]} continue
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} $line - pin]} {
+      error "capacitance report: unparsed line '$line'"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+set cap_lines {}
+foreach pin [capacitance_violators] {
+  set found [get_pins -quiet $pin]
+  if {$found eq ""} { set found [get_pins -quiet [string map {[ \\[ ] \\]} $pin]] }
+  if {$found eq ""} { error "capacitance report: no pin $pin" }
+  set iterm [sta::sta_to_db_pin $found]
+  set inst [$iterm getInst]
+  set net_name [[$iterm getNet] getName]
+  lassign [$inst getLocation] x y
+  set index [llength $cap_lines]
+  insert_buffer -buffer_cell $eco_buffer -net [get_nets $net_name] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_cap_$index -net_name eco_cap_net_$index
+  lappend cap_lines "$net_name: $eco_buffer added after [[$inst getMaster] getName] [$inst getName]"
+}
+
+# SETUP AND HOLD
 set eco_margin 0.1                    ;# ns, setup and hold against the sign-off corners
 repair_timing -setup -setup_margin $eco_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $eco_margin -verbose
@@ -56,4 +93,5 @@ read_spef -corner slow $result_dir/12_eco_max_rc.spef
 read_spef -corner fast $result_dir/12_eco_min_rc.spef
 write_stage_report 12_eco "extracted, nominal rules scaled to the sign-off's maximum and minimum RC" [list \
   [format "before the ECO: slow setup WNS %.3f ns, fast hold WNS %.3f ns, slow hold WNS %.3f ns" {*}$before_slack] \
+  "capacitance ECO on [llength $cap_lines] nets" {*}$cap_lines \
   "$rerouted nets routed again" "router markers $markers" "antenna nets $antenna_nets"]

@@ -262,6 +262,8 @@ bench, solve cycles of every user  user 3's reads removed from the       ``no SO
 generator, lane count              ``--lanes 4`` against the two-lane    raised
                                    top
 generator, tap sets loaded         frame run cut at chip 4,800           ``only users [0] load a tap set``
+ECO stage, capacitance report      a violator line without its slack,    ``capacitance report: unparsed line
+(``flow/eco.tcl``)                 fed to the stage's parser             'hold1/X 0.30 0.32 slack missing'``
 =================================  ====================================  =====================================
 
 The bench's damaged inputs were RTL or script copies in a scratch folder;
