@@ -92,7 +92,10 @@ grid must meet or exceed it:
 The analysis feeds the block at each crossing as an ideal source on the
 TopMetal1 strap, so the resistance of the chip's straps and vias is not in
 the figure. In release 1.0 (runs P11 and P12) the drop of ``tamarack_eq`` was
-0.16 % of the supply on VDD (1.89 mV) and 0.12 % on VSS, at 42.5 mW.
+0.16 % of the supply on VDD (1.89 mV) and 0.12 % on VSS, at 42.5 mW. In
+release 1.1 the worst rail dropped 0.117 % (1.41 mV) at 42.6 mW for
+``tamarack_eq`` (run P17) and 0.108 % (1.29 mV) at 58.0 mW for
+``tamarack_eq_l4`` (run P16).
 
 Fill
 ~~~~
@@ -110,7 +113,12 @@ Power
 
 The block drew 42.5 mW on the bench workload (two users, both lanes busy) in
 release 1.0 (runs P11 and P12), from the sign-off's power analysis at the
-typical corner (1.2 V, 25 C) with the workload's own activity.
+typical corner (1.2 V, 25 C) with the workload's own activity. In release
+1.1 ``tamarack_eq`` drew 42.6 mW (run P17) and ``tamarack_eq_l4`` 58.0 mW
+(run P16), 24.7 mW of it in the clk_core network. The four-lane workload
+starts its users one after another, so all four lanes are busy together
+only from about chip 6,300 of its 11,617, and the full-rate power of that
+level is likely to be higher.
 
 Views
 -----
@@ -169,8 +177,8 @@ its figures also start at the clock pins. The first three rows below are from th
 layout with its sign-off parasitics and the functional constraints that the
 P9 sign-off read. The first row is the models without OCV against the
 check's earlier figures, which still held the clock driving cell's delay.
-The last row is release 1.0, from the view check inside ``make signoff`` of
-run P12, which compared 439 arcs.
+The last three rows are release 1.0 and both levels of release 1.1, from the
+view check inside ``make signoff`` of runs P12, P17 and P16.
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +208,16 @@ run P12, which compared 439 arcs.
      - +0.091 ns (``scan_out[4]`` clock-to-output)
      - 0 of 439
      - +0.038 ns (``scan_out[4]`` clock-to-output)
+   * - ``tamarack_eq``, run P17
+     - 0 of 439
+     - +0.093 ns (``scan_out[5]`` clock-to-output)
+     - 0 of 439
+     - +0.039 ns (``scan_out[5]`` clock-to-output)
+   * - ``tamarack_eq_l4``, run P16
+     - 0 of 439
+     - +0.088 ns (``scan_out[6]`` clock-to-output)
+     - 0 of 439
+     - +0.037 ns (``scan_out[6]`` clock-to-output)
 
 A negative difference is optimistic. With OCV the setup and hold arcs agree
 within 0.001 ns, because the flow corrects them by the same timing that the

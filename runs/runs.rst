@@ -19,6 +19,8 @@ P13  ac1e47e, flow 9bfdde3     4  global route      -0.272    -1.42  +0.010    0
 P13  ac1e47e, placer's lanes   4  global route      -0.089    -0.49  +0.100    0         n/a  79,742 cells, 61.5 % of 2212 x 1580
 P14  ac1e47e, flow d97c263     2  sign-off          +0.113    0.00   +0.101    0         0    68,259 cells, 61.9 %
 P15  ac1e47e, flow d97c263     4  detailed route    -0.003    -0.00  +0.100    0         0    79,755 cells, 61.5 % of 2212 x 1580
+P16  ac1e47e, flow 12654a6     4  sign-off          +0.316    0.00   +0.036    0         0    79,895 cells, 61.6 % of 2212 x 1580
+P17  ac1e47e, flow ef7c15b     2  sign-off, clean   +0.113    0.00   +0.101    0         0    68,259 cells, 61.9 %
 ===  ========================  =  ================  ========  =====  ========  ========  ===  ===================================
 
 WNS and hold are the flow's extracted figures (nominal RC) up to P6 and the
@@ -37,6 +39,11 @@ sign-off ECO stage; its first sign-off before the ECO missed setup by
 detailed routing reached 0 markers in three passes (WNS, TNS and hold
 are its global-route figures).
 
+P16 continues P15 from route repair to sign-off; its first sign-off failed
+one capacitance item, which the ECO stage's new capacitance step repaired.
+P17 is ``make signoff`` of ``tamarack_eq`` from a fresh clone with the release
+bars; every stage database equals P14's file.
+
 P13 is the four-lane level's floorplan comparison: the first line holds the
 lanes in a block in front of the tap store, the second leaves them to the
 placer, which was kept. Its WNS and TNS are the flow's global-route figures
@@ -44,6 +51,7 @@ placer, which was kept. Its WNS and TNS are the flow's global-route figures
 
 Records, one for each run or group of runs, under the titles that the run
 numbers above name, and the record of the project's own checks. Pictures:
-`p3_placement.png` (placed), `layout_small.png` (routed, run P11),
+`p3_placement.png` (placed), `layout_small.png` (routed, run P14),
+`layout_l4_small.png` (routed, four lanes, run P16),
 `p13_placement.png` and `p13_global_route.png` (four lanes, both
 arrangements).

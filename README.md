@@ -12,45 +12,48 @@ from the same RTL: `tamarack_eq` with two lanes (release 1.0) and
 
 ![routed layout of tamarack_eq, run P14](runs/layout_small.png)
 
-`tamarack_eq` is **signed off** on its rebuilt layout (run P14): `make
-signoff LEVEL=tamarack_eq` on the working build of commit d97c263, with the
-RTL of release 1.1 (lane registers sized from `LANES`) and the new sign-off
-ECO stage, gave SIGNOFF PASS (30 checks, record 21 of 21) and passed every
-own script. `tamarack_eq_l4` is **not signed off**: its layout (run P15) is globally
-routed on its fixed outline with no overflow and -0.003 ns of setup at the
-flow's estimate, and its detailed routing reached 0 markers in three passes
-before this round ended, in its antenna pass. The first attempt stopped at two spacing markers at the clk_core pin,
-which commit d97c263 fixes in the floorplan. Release 1.1 is not made (see Closed and open).
+![routed layout of tamarack_eq_l4, run P16](runs/layout_l4_small.png)
+
+Both levels are **signed off**. `tamarack_eq` gave SIGNOFF PASS with the
+release bars (`signoff run --release`) in run P17, `make signoff` from a fresh
+clone of commit ef7c15b with an empty build folder, and every own script
+passed. Its layout is the same file as the working build P14 at every
+stage. `tamarack_eq_l4` gave SIGNOFF PASS in run P16, `make signoff` on the
+working build of P15 (commit 12654a6 for the stages from route repair
+on), and every own script passed. Release 1.1 is not made: the four-lane
+level has not yet been built from a fresh clone, and its `--release` run is
+still to come (see Closed and open).
 
 ## Targets and results
 
-Figures of `tamarack_eq` come from the full sign-off run of P14 (working
-build, commit d97c263, RTL ac1e47e), extracted at maximum RC for setup and minimum RC for
-hold, with 5 % OCV. Figures of `tamarack_eq_l4` come from the bench at L = 4
-and from run P15 (global route, the flow's estimate).
+Figures of `tamarack_eq` come from run P17, `make signoff` from a fresh clone
+of ef7c15b with `--release`, whose layout and figures equal the working
+build P14. Figures of `tamarack_eq_l4` come from run P16, `make signoff` on
+its working build with the flow of 12654a6. Both are extracted at maximum RC
+for setup and minimum RC for hold, with 5 % OCV.
 
-| target | required | tamarack_eq (P14) | tamarack_eq_l4 | source |
+| target | required | tamarack_eq (P17) | tamarack_eq_l4 (P16) | source |
 |---|---|---|---|---|
-| clk_core setup, slow, max RC, 5 % OCV, 250 ps uncertainty | slack >= 0 | +0.113 ns (func), +2.947 ns (shift) | -0.003 ns at global route (flow) | sign-off P14; P15 |
-| hold at slow and fast, 50 ps uncertainty | slack >= 0 | +0.338 ns slow, +0.101 ns fast | +0.100 ns at global route (flow) | sign-off P14; P15 |
-| clk_cfg 50 MHz, scan shift 25 MHz | slack >= 0 | met in both modes | not routed | sign-off P14 |
-| port budgets: chips 3.7 ns in, results 3.3 ns out, register port 10 ns | as specified | SDC check passes; port registers within 0.238 ns of the mean clock arrival at slow | SDC passes (early sign-off in CI) | sign-off P14; CI |
-| slew, capacitance, fanout 8 | Liberty limits | no violation | not routed | sign-off P14 |
-| register clock-pin slew at typical | <= 150 ps | 66.4 ps | not routed | sign-off P14 |
+| clk_core setup, slow, max RC, 5 % OCV, 250 ps uncertainty | slack >= 0 | +0.113 ns (func), +2.947 ns (shift) | +0.316 ns (func), +2.732 ns (shift) | sign-off |
+| hold at slow and fast, 50 ps uncertainty | slack >= 0 | +0.338 ns slow, +0.101 ns fast | +0.273 ns slow, +0.036 ns fast | sign-off |
+| clk_cfg 50 MHz, scan shift 25 MHz | slack >= 0 | met in both modes | met in both modes | sign-off |
+| port budgets: chips 3.7 ns in, results 3.3 ns out, register port 10 ns | as specified | SDC check passes; port registers within 0.238 ns of the mean clock arrival at slow | SDC check passes; within 0.241 ns | sign-off |
+| slew, capacitance, fanout 8 | Liberty limits | no violation | no violation (after the capacitance ECO) | sign-off |
+| register clock-pin slew at typical | <= 150 ps | 66.4 ps | 52.3 ps | sign-off |
 | outline | 1.4:1, fixed | 2,079.84 x 1,485.54 um | 2,211.84 x 1,580.04 um (1.3999) | goals in `signoff/NAME.toml` |
 | starting utilization | 56 % | 56.65 % | 55.88 % | floorplan check |
 | pin sides | chips west, results east, port, clocks, resets north | pass | pass | floorplan check |
-| layers | Metal1 to TopMetal1 | pass | pass (placement) | sign-off P14; floorplan check |
-| static IR drop, fed at the chip strap crossings | 3 % per rail | 0.117 % (1.41 mV) at 42.60 mW | not run | sign-off P14 |
-| DRC, LVS, antennas, routing | clean | 0 DRC violations, LVS passes, 0 antenna violations, 0 router markers | not routed | sign-off P14 |
+| layers | Metal1 to TopMetal1 | pass | pass | sign-off; floorplan check |
+| static IR drop, fed at the chip strap crossings | 3 % per rail | 0.117 % (1.41 mV) at 42.60 mW | 0.108 % (1.29 mV) at 58.04 mW | sign-off |
+| DRC, LVS, antennas, routing | clean | 0 DRC violations, LVS passes, 0 antenna violations, 0 router markers | the same | sign-off |
 | solver latency | fixed, <= 448 cycles | 234 cycles, every user and slot | 234 cycles, every user and slot | bench |
-| solver stage balance | every stage within 1.5 ns of the worst | spread 1.084 ns (0.682 to 1.766 ns), 15 of 15 stages | not run (needs the sign-off SPEF) | `make solver-slack`, P14 |
+| solver stage balance | every stage within 1.5 ns of the worst | spread 1.084 ns (0.682 to 1.766 ns), 15 of 15 stages | spread 1.214 ns (0.316 to 1.530 ns), 15 of 15 stages | `make solver-slack` |
 | throughput | 3.84 Mcps per lane | 7.68 Mcps over 2 lanes | 15.36 Mcps over 4 lanes | bench |
 | register cloning record | fanout and cone slack before and after | 43 registers, 62 clones (`runs/p14_clone_registers.txt`) | 43 registers, 101 clones (`runs/p15_clone_registers.txt`) | cloning stage |
-| bench quality | coverage 90 %, mutants 26/30 and 14/20 | lines 99.3 %, branches 98.1 %; 27/30, 18/20 | lines 99.3 %, branches 98.5 %; 27/30, 19/20 | `make bench` |
-| RTL equal to the final netlist | rtl check passes | passes, 7 of 7 (12 of 27,783 points on random runs) | not routed | sign-off P14 |
-| timing models against sign-off port timing | within 2 % of the period | 0 of 439 arcs beyond, largest +0.093 ns slow, +0.039 ns fast | not routed | view check, P14 |
-| clock tree (own report) | figures only | clk_core 2.162 to 2.747 ns at slow, skew 0.585 ns, 1,625 buffers and 5 gates; 17.0 mW of 42.6 mW at typical | not routed | `make clock-report`, P14 |
+| bench quality | coverage 90 %, mutants 26/30 and 14/20 | lines 99.3 %, branches 98.1 %; 27/30, 18/20 | lines 99.3 %, branches 98.5 %; 27/30, 19/20 | sign-off |
+| RTL equal to the final netlist | rtl check passes | passes, 7 of 7 (12 of 27,783 points on random runs) | passes, 7 of 7 (24 of 33,692 points on random runs) | sign-off |
+| timing models against sign-off port timing | within 2 % of the period | 0 of 439 arcs beyond, largest +0.093 ns slow, +0.039 ns fast | 0 of 439 arcs beyond, largest +0.088 ns slow, +0.037 ns fast | view check |
+| clock tree (own report) | figures only | clk_core 2.162 to 2.747 ns at slow, skew 0.585 ns, 1,625 buffers and 5 gates; 17.0 mW of 42.6 mW at typical | clk_core 2.566 to 3.092 ns at slow, skew 0.526 ns, 2,113 buffers and 7 gates; 24.7 mW of 58.0 mW at typical | `make clock-report` |
 
 ## RTL freeze
 
@@ -90,7 +93,19 @@ Closed in this round (release 1.1 work):
 - A sign-off ECO stage (`flow/eco.tcl`, stage `12_eco`) times the filled
   layout with the flow's extraction scaled to the sign-off's RC corners,
   which reproduced the sign-off's slack exactly, and repairs the last
-  violations by resizing and hold delays.
+  violations: a buffer beside each driver over its capacitance limit,
+  resizing for setup and delay cells for hold. Route repair and the ECO
+  share their reroute procedures (`flow/reroute.tcl`).
+- `tamarack_eq_l4` is routed and signed off (run P16): SIGNOFF PASS with 29
+  checks, and every own script passed. Its first sign-off failed one
+  capacitance item on a hold delay cell at maximum RC, which the ECO's
+  capacitance step repaired.
+- `tamarack_eq` was built by `make signoff` from a fresh clone with an empty
+  build folder and passed `signoff run --release` and every own script (run
+  P17). Every stage database of that build equals the working build P14
+  byte for byte, and the present ECO stage gives the same layout.
+- The four-lane level's figures are recorded in `runs/signoff.csv`
+  (`--record` in P16).
 - A clock-tree report of our own (`make clock-report`, in `make signoff`),
   a utilization script that fails on a missing or damaged report, and the
   scan, reset and view checks for either level.
@@ -98,21 +113,27 @@ Closed in this round (release 1.1 work):
   flow through global placement, floorplan check, early sign-off).
 
 Open:
-- `tamarack_eq_l4` has no routed, signed-off layout yet (run record P15).
-  Its first detailed routing stopped at two spacing markers between the
-  clk_core pin and its neighbours on the north edge; with the pin fix the
-  rebuild reached global route with no overflow and detailed routing reached
-  0 markers. The antenna pass, route repair, the sign-off ECO, the full sign-off, its solver stage table, clock
-  report, hand-off views and IR figure at the four-lane workload are still
-  to run.
-- No clean rebuild from a fresh clone has been made for either level in
-  release 1.1, and no `--release` run; release 1.1 is not made.
-- The working build of `tamarack_eq` (P14) ran through stages whose scripts
-  were later edited without changing their result (the floorplan database
-  was compared byte for byte); its sign-off ECO ran once by hand before
-  `make signoff`.
-- `runs/signoff.csv` still holds release 1.0's figures; the record check of
-  P14 passed against them, but the file was not rewritten with `--record`.
+- Release 1.1 is not made. `tamarack_eq_l4` has not been built from a fresh
+  clone, and its `--release` run is still to come. P16 is its working
+  build: detailed routing and the stages before it ran under the scripts of
+  d97c263 (P15), and the later stages under 12654a6. Run P17 showed the
+  two-lane flow to give the same files from a clean clone, which was not
+  shown at four lanes. Plan about 6 h for the four-lane build on a shared
+  machine.
+- The P17 clone had no lock beside it, so that run's lock check was not
+  applicable; the working-tree runs compare the lock and pass. With
+  `--release` the command left out the kit's extra DRC rules, which P14 ran
+  and passed.
+- `runs/signoff.csv` holds release 1.0's figures for `tamarack_eq`, which
+  P17 met within the record check's tolerance (21 of 21), and P16's for
+  `tamarack_eq_l4`. P16 wrote them, so its own record check compared
+  nothing.
+- At four lanes the fast hold slack of +0.036 ns is a port path from
+  `scan_in[6]` that the ECO repaired to +0.100 ns. Its input delay counts
+  from the mean clock arrival, and the ECO's session holds both corners, so
+  we take its reference to differ from the sign-off's fast session. That
+  cause was not checked; the ECO's hold margin on port paths read 64 ps
+  high here.
 - The timing models carry one late clock-to-output table an arc. OpenSTA's
   model writer has no option for an early one, so the integration notes keep
   their statement on output hold.
@@ -125,7 +146,21 @@ Open:
   at 1 (not drawn at L = 4). Reasons in the run record of the own checks and
   below.
 - The L = 4 workload does not cross a user frame end (L = 2 covers it on the
-  same RTL); `FLAGS.MISSED` is reached at neither level.
+  same RTL). A user's enable takes effect at its frame start, so the run
+  would need a frame and D more chips: 45,097 against 11,617, which was
+  tried in a scratch copy, passed on the RTL and took the L = 4 bench to
+  44 s. It is not in the tree, and the four-lane power figure therefore
+  comes from a workload whose four lanes are busy together for under half
+  of the run.
+- `FLAGS.MISSED` is reached at neither level. From the RTL, a swap misses
+  only when its tap set is not written D chips after its slot start, and
+  the solver and the request queue finish far sooner at the specified chip
+  spacing, so we see no port sequence within the specification that sets
+  it. This is reasoning, not a proof.
+- CI takes about 25 min against the 20-minute aim, with both levels' bench
+  and flow through global placement side by side. Running each level's
+  bench beside its flow was tried in ef7c15b and taken back before a CI run
+  timed it.
 - The cell count is well above the plan's 32,000 at both levels, mainly
   because the kit has no full-adder cell.
 
@@ -149,7 +184,8 @@ four-state reset simulation, the floorplan and scan check, the solver's
 per-stage slack table on the sign-off's maximum-RC SPEF (spread at most
 1.5 ns) and utilization at the start and at the end, and holds the timing
 models and the LEF to the sign-off run (view check), and writes the clock-tree
-report. It fails unless every one of them passes. Other targets, each with
+report. It fails unless every one of them passes. `SIGNOFF_FLAGS=--release`
+(or `--record`) is passed to the full `signoff run`. Other targets, each with
 `LEVEL=`: `make gds`, `make eco`, `make handoff`, `make view-check`,
 `make solver-slack`, `make scan-check`, `make reset-check`,
 `make clock-report`, `make utilization`, `make final-image`.
