@@ -281,7 +281,9 @@ FORCE:
 
 # TESTS AND SIGN-OFF
 # CI runs the model tests once and each level's bench, flow through global
-# placement and early sign-off, the two levels side by side.
+# placement and early sign-off, the two levels side by side. Within a level
+# the bench runs beside the flow, and the checks of the placed design beside
+# each other.
 LEVELS := tamarack_eq tamarack_eq_l4
 .PHONY: model-test bench early ci ci-level $(addprefix ci-,$(LEVELS))
 
@@ -297,7 +299,7 @@ early: $(BUILD)/5_global_place.odb
 ci-level: bench ci-flow early
 
 $(addprefix ci-,$(LEVELS)):
-	$(MAKE) --no-print-directory ci-level LEVEL=$(@:ci-%=%)
+	$(MAKE) --no-print-directory -j3 ci-level LEVEL=$(@:ci-%=%)
 
 ci: model-test
 	$(MAKE) --no-print-directory -j2 $(addprefix ci-,$(LEVELS))

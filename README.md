@@ -110,7 +110,11 @@ Closed in this round (release 1.1 work):
   a utilization script that fails on a missing or damaged report, and the
   scan, reset and view checks for either level.
 - CI runs both levels side by side (lock, design, bench, coverage, mutants,
-  flow through global placement, floorplan check, early sign-off).
+  flow through global placement, floorplan check, early sign-off), and
+  within each level the bench beside the flow. `.ci/run` with an empty HOME
+  on a fresh clone of this layout of the Makefile passed in 1,175 s, against
+  1,521 s with each level in series (both on this machine, otherwise idle
+  but for the other run's tail).
 
 Open:
 - Release 1.1 is not made. `tamarack_eq_l4` has not been built from a fresh
@@ -157,10 +161,6 @@ Open:
   the solver and the request queue finish far sooner at the specified chip
   spacing, so we see no port sequence within the specification that sets
   it. This is reasoning, not a proof.
-- CI takes about 25 min against the 20-minute aim, with both levels' bench
-  and flow through global placement side by side. Running each level's
-  bench beside its flow was tried in ef7c15b and taken back before a CI run
-  timed it.
 - The cell count is well above the plan's 32,000 at both levels, mainly
   because the kit has no full-adder cell.
 
