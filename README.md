@@ -113,8 +113,9 @@ Closed in this round (release 1.1 work):
   flow through global placement, floorplan check, early sign-off), and
   within each level the bench beside the flow. `.ci/run` with an empty HOME
   on a fresh clone of this layout of the Makefile passed in 1,175 s, against
-  1,521 s with each level in series (both on this machine, otherwise idle
-  but for the other run's tail).
+  1,521 s with each level in series. The series run shared this machine
+  with the end of two sign-off runs in its first minutes; the parallel run
+  had it alone.
 
 Open:
 - Release 1.1 is not made. `tamarack_eq_l4` has not been built from a fresh
