@@ -415,6 +415,11 @@ Stage slack
   of its unit is named after the port in the netlist (``butterfly_bank0`` for
   a butterfly's third stage, ``tap_write_data`` for the window's rounding).
 
+  In release 1.1 the same table gives a spread of 1.084 ns (0.682 to
+  1.766 ns) for ``tamarack_eq`` (run P17) and 1.214 ns (0.316 to 1.530 ns)
+  for ``tamarack_eq_l4`` (run P16), whose worst stage is butterfly 1's first
+  and also its worst setup path. The four-lane table is in run record P16.
+
 FIR
 ---
 

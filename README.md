@@ -59,7 +59,7 @@ for setup and minimum RC for hold, with 5 % OCV.
 
 Release 1.0 froze the RTL at c1a0d00. Release 1.1 changed it once, at
 ac1e47e, for the release review's finding on the lane registers and for the
-four-lane top; the routed runs P13 and P14 use that RTL. A later change needs
+four-lane top; the routed runs P13 to P17 use that RTL. A later change needs
 a reason from a report, a review or a failing test, named in its commit. The
 outlines are held by goals in `signoff/tamarack_eq.toml` and
 `signoff/tamarack_eq_l4.toml`.
