@@ -178,7 +178,8 @@ layout with its sign-off parasitics and the functional constraints that the
 P9 sign-off read. The first row is the models without OCV against the
 check's earlier figures, which still held the clock driving cell's delay.
 The last three rows are release 1.0 and both levels of release 1.1, from the
-view check inside ``make signoff`` of runs P12, P17 and P16.
+view check inside ``make signoff`` of runs P12, P17 and P16. The release
+run P18 of each level gave the same figures.
 
 .. list-table::
    :header-rows: 1

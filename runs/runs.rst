@@ -21,6 +21,8 @@ P14  ac1e47e, flow d97c263     2  sign-off          +0.113    0.00   +0.101    0
 P15  ac1e47e, flow d97c263     4  detailed route    -0.003    -0.00  +0.100    0         0    79,755 cells, 61.5 % of 2212 x 1580
 P16  ac1e47e, flow 12654a6     4  sign-off          +0.316    0.00   +0.036    0         0    79,895 cells, 61.6 % of 2212 x 1580
 P17  ac1e47e, flow ef7c15b     2  sign-off, clean   +0.113    0.00   +0.101    0         0    68,259 cells, 61.9 %
+P18  ac1e47e, flow 29bcfcc     2  sign-off, clean   +0.113    0.00   +0.101    0         0    68,259 cells, 61.9 %
+P18  ac1e47e, flow 29bcfcc     4  sign-off, clean   +0.316    0.00   +0.036    0         0    79,895 cells, 61.6 % of 2212 x 1580
 ===  ========================  =  ================  ========  =====  ========  ========  ===  ===================================
 
 WNS and hold are the flow's extracted figures (nominal RC) up to P6 and the
@@ -43,6 +45,9 @@ P16 continues P15 from route repair to sign-off; its first sign-off failed
 one capacitance item, which the ECO stage's new capacitance step repaired.
 P17 is ``make signoff`` of ``tamarack_eq`` from a fresh clone with the release
 bars; every stage database equals P14's file.
+P18 is release 1.1: ``make signoff`` of both levels from fresh clones of
+29bcfcc with the release bars. Every stage database equals the working
+builds' files (P14 and P16).
 
 P13 is the four-lane level's floorplan comparison: the first line holds the
 lanes in a block in front of the tap store, the second leaves them to the

@@ -8,31 +8,30 @@ a fixed latency, and filters the user's chips with it on one lane per user.
 It runs at 122.88 MHz with five kit SRAMs (four 512x64 for the chip buffer,
 one 256x48 for the taps) and a 50 MHz register port. Two macros are built
 from the same RTL: `tamarack_eq` with two lanes (release 1.0) and
-`tamarack_eq_l4` with four lanes (release 1.1, in progress).
+`tamarack_eq_l4` with four lanes (release 1.1).
 
 ![routed layout of tamarack_eq, run P14](runs/layout_small.png)
 
 ![routed layout of tamarack_eq_l4, run P16](runs/layout_l4_small.png)
 
-Both levels are **signed off**. `tamarack_eq` gave SIGNOFF PASS with the
-release bars (`signoff run --release`) in run P17, `make signoff` from a fresh
-clone of commit ef7c15b with an empty build folder, and every own script
-passed. Its layout is the same file as the working build P14 at every
-stage. `tamarack_eq_l4` gave SIGNOFF PASS in run P16, `make signoff` on the
-working build of P15 (commit 12654a6 for the stages from route repair
-on), and every own script passed. Release 1.1 is not made: the four-lane
-level has not yet been built from a fresh clone, and its `--release` run is
-still to come (see Closed and open).
+Release 1.1 is commit 29bcfcc, and both levels are **signed off** at it.
+In run P18 each level was built by `make signoff
+SIGNOFF_FLAGS=--release` from its own fresh clone of 29bcfcc with an empty
+build folder. Both gave SIGNOFF PASS with the release bars (30 checks, lock
+2 of 2, record 21 of 21), and every own script passed. Every stage database
+of both builds, from `1_synth.v` to `final.odb`, `final.def` and `final.v`,
+is the same file as in the working builds P14 (`tamarack_eq`) and P16
+(`tamarack_eq_l4`), and every sign-off figure is the same. The pictures
+therefore show the released layouts.
 
 ## Targets and results
 
-Figures of `tamarack_eq` come from run P17, `make signoff` from a fresh clone
-of ef7c15b with `--release`, whose layout and figures equal the working
-build P14. Figures of `tamarack_eq_l4` come from run P16, `make signoff` on
-its working build with the flow of 12654a6. Both are extracted at maximum RC
-for setup and minimum RC for hold, with 5 % OCV.
+Figures come from run P18, the release run of each level, and equal those
+of the working builds P14 and P17 (`tamarack_eq`) and P16
+(`tamarack_eq_l4`), which the run records discuss. Setup is read at maximum
+RC and hold at minimum RC, with 5 % OCV.
 
-| target | required | tamarack_eq (P17) | tamarack_eq_l4 (P16) | source |
+| target | required | tamarack_eq (P18) | tamarack_eq_l4 (P18) | source |
 |---|---|---|---|---|
 | clk_core setup, slow, max RC, 5 % OCV, 250 ps uncertainty | slack >= 0 | +0.113 ns (func), +2.947 ns (shift) | +0.316 ns (func), +2.732 ns (shift) | sign-off |
 | hold at slow and fast, 50 ps uncertainty | slack >= 0 | +0.338 ns slow, +0.101 ns fast | +0.273 ns slow, +0.036 ns fast | sign-off |
@@ -59,7 +58,7 @@ for setup and minimum RC for hold, with 5 % OCV.
 
 Release 1.0 froze the RTL at c1a0d00. Release 1.1 changed it once, at
 ac1e47e, for the release review's finding on the lane registers and for the
-four-lane top; the routed runs P13 to P17 use that RTL. A later change needs
+four-lane top; the routed runs P13 to P18 use that RTL. A later change needs
 a reason from a report, a review or a failing test, named in its commit. The
 outlines are held by goals in `signoff/tamarack_eq.toml` and
 `signoff/tamarack_eq_l4.toml`.
@@ -106,6 +105,11 @@ Closed in this round (release 1.1 work):
   byte for byte, and the present ECO stage gives the same layout.
 - The four-lane level's figures are recorded in `runs/signoff.csv`
   (`--record` in P16).
+- Release 1.1 (run P18): both levels from fresh clones of 29bcfcc, each
+  beside the lock, gave SIGNOFF PASS with `--release`, lock 2 of 2 and
+  record 21 of 21, and every own script passed. The four-lane build from a
+  clean clone reproduced the working build P16 file for file, although
+  P16's stages had run under three revisions of their scripts.
 - A clock-tree report of our own (`make clock-report`, in `make signoff`),
   a utilization script that fails on a missing or damaged report, and the
   scan, reset and view checks for either level.
@@ -118,27 +122,23 @@ Closed in this round (release 1.1 work):
   had it alone.
 
 Open:
-- Release 1.1 is not made. `tamarack_eq_l4` has not been built from a fresh
-  clone, and its `--release` run is still to come. P16 is its working
-  build: detailed routing and the stages before it ran under the scripts of
-  d97c263 (P15), and the later stages under 12654a6. Run P17 showed the
-  two-lane flow to give the same files from a clean clone, which was not
-  shown at four lanes. Plan about 6 h for the four-lane build on a shared
-  machine.
-- The P17 clone had no lock beside it, so that run's lock check was not
-  applicable; the working-tree runs compare the lock and pass. With
-  `--release` the command left out the kit's extra DRC rules, which P14 ran
-  and passed.
-- `runs/signoff.csv` holds release 1.0's figures for `tamarack_eq`, which
-  P17 met within the record check's tolerance (21 of 21), and P16's for
-  `tamarack_eq_l4`. P16 wrote them, so its own record check compared
-  nothing.
-- At four lanes the fast hold slack of +0.036 ns is a port path from
-  `scan_in[6]` that the ECO repaired to +0.100 ns. Its input delay counts
-  from the mean clock arrival, and the ECO's session holds both corners, so
-  we take its reference to differ from the sign-off's fast session. That
-  cause was not checked; the ECO's hold margin on port paths read 64 ps
-  high here.
+- With `--release` the command left out the kit's extra DRC rules. The
+  plain runs P14 and P16 ran them on the same layouts and passed.
+- The limits file of `tamarack_eq_l4` carries no die-area goal yet. The
+  outline is held by the width and height goals in
+  `signoff/tamarack_eq_l4.toml` (2,211.84 x 1,580.04 um, 3,494,796 um2).
+- At four lanes the fast hold slack is +0.036 ns, on a port path from
+  `scan_in[6]`, where the ECO stage read +0.089 ns. The cause was found
+  with probe sessions on the P16 layout. Once the tree is built, the SDC
+  counts each port budget from the register nearest the mean clock arrival
+  and picks it when it is read, and the flow's stages from the clock tree
+  on read the SDC before their parasitics. The ECO's register was a lane 3
+  tap register, picked on unextracted latencies. The same session with the
+  parasitics read first picked the register that sign-off picks and read
+  +0.036 ns. The fix is to read the SDC after the parasitics in every stage
+  from the clock tree on. It changes both layouts from the clock tree
+  stage, so it waits for its own runs of both levels. At two lanes the
+  ECO's figure and sign-off's agree (+0.101 ns).
 - The timing models carry one late clock-to-output table an arc. OpenSTA's
   model writer has no option for an early one, so the integration notes keep
   their statement on output hold.
