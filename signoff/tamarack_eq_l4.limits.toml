@@ -81,3 +81,7 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.39
 max = 1.41
+
+[[goal]]
+figure = "die_area_um2"
+max = 3494796                      # 2,211.84 x 1,580.04 um die, fixed from the level's first synthesis
