@@ -177,8 +177,7 @@ detailed_placement
 # With the tree in place the SDC is read again, so that the port delays count
 # from the mean clock arrival at the registers.
 set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
+read_constraints 0 {estimate_parasitics -placement}
 
 # SETUP AND HOLD REPAIR
 # Both corners are loaded, so repair covers slow and fast at once. Hold at the

@@ -30,10 +30,19 @@ proc read_technology {} {
 # The flow frees scan_en, which the functional SDC holds low, so that repair
 # buffers its tree and times the shift paths between registers with the
 # functional clocks. Reports read the SDC as written, as sign-off does.
-proc read_constraints {{as_written 0}} {
+#
+# Once the tree is built, the SDC counts each port budget from the register
+# whose clock arrival is nearest the mean, and it picks that register when it
+# is read. The parasitics are therefore loaded first, as in the sign-off's
+# timing. Read before them, the four-lane ECO of run P16 counted the port
+# budgets from a lane 3 tap register and read the worst fast hold as
+# +0.089 ns, where sign-off read +0.036 ns; with the parasitics first, the
+# same session reads +0.036 ns. PARASITICS is the script that loads them.
+proc read_constraints {{as_written 0} {parasitics {}}} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  uplevel #0 $parasitics
   read_sdc $::env(SDC_FILE)
   if {!$as_written} {
     unset_case_analysis [get_ports scan_en]
   }
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }

@@ -4,9 +4,6 @@ source [file dirname [info script]]/stage_report.tcl
 set_thread_count 8
 
 read_db $result_dir/8_global_route.odb
-set ::clock_tree_built 1
-read_constraints
-set_dont_use $dont_use_cells
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -31,6 +28,7 @@ write_db $result_dir/9_detail_route.odb
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $result_dir/9_detail_route.spef
-read_spef $result_dir/9_detail_route.spef
+set ::clock_tree_built 1
+read_constraints 0 [list read_spef $result_dir/9_detail_route.spef]
 write_stage_report 9_detail_route "extracted, nominal rules at both corners" [list \
   "router markers $markers" "antenna nets $antenna_nets"]

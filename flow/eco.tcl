@@ -6,8 +6,6 @@ set_thread_count 8
 
 read_db $result_dir/11_fill.odb
 set ::clock_tree_built 1
-read_constraints
-set_dont_use $dont_use_cells
 
 # SIGN-OFF PARASITICS
 # The sign-off extracts with the kit's nominal rules and forms its slow and
@@ -21,8 +19,11 @@ proc scaled_spef {factor name} {
   exec python3 [file dirname [info script]]/scale_spef.py $factor $result_dir/10_route_repair.spef $result_dir/$name
   return $result_dir/$name
 }
-read_spef -corner slow [scaled_spef 1.12 12_eco_max_rc.spef]
-read_spef -corner fast [scaled_spef 0.88 12_eco_min_rc.spef]
+read_constraints 0 {
+  read_spef -corner slow [scaled_spef 1.12 12_eco_max_rc.spef]
+  read_spef -corner fast [scaled_spef 0.88 12_eco_min_rc.spef]
+}
+set_dont_use $dont_use_cells
 set before_slack [list [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
 
 # REPAIR

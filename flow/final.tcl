@@ -4,8 +4,6 @@ source [file dirname [info script]]/stage_report.tcl
 set_thread_count 8
 
 read_db $result_dir/12_eco.odb
-set ::clock_tree_built 1
-read_constraints
 
 # NET NAMES
 # A net named like a cell cannot be written as Verilog, and a '$' in a net
@@ -35,6 +33,7 @@ set antenna_nets [check_antennas -report_file $report_dir/final_antennas.txt]
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $result_dir/final.spef
-read_spef $result_dir/final.spef
+set ::clock_tree_built 1
+read_constraints 0 [list read_spef $result_dir/final.spef]
 write_stage_report final "extracted, nominal rules at both corners" [list \
   "antenna nets $antenna_nets"]

@@ -5,7 +5,6 @@ set_thread_count 8
 
 read_db $result_dir/7_clock_tree.odb
 set ::clock_tree_built 1
-read_constraints
 set_dont_use $dont_use_cells
 
 # LAYERS
@@ -87,7 +86,7 @@ repair_antennas $diode_cell -iterations 5 -ratio_margin 20
 # pessimistic here and is left to the margin that the clock tree stage kept.
 # scan_mode is held by case analysis, under which repair leaves its net
 # alone, yet its port buffer drives every clock gate and reset select.
-estimate_parasitics -global_routing
+read_constraints 0 {estimate_parasitics -global_routing}
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
 set_case_analysis 0 [get_ports scan_mode]

@@ -8,9 +8,8 @@ set input $::env(REPAIR_INPUT)
 set output $::env(REPAIR_OUTPUT)
 read_db $result_dir/$input.odb
 set ::clock_tree_built 1
-read_constraints
+read_constraints 0 [list read_spef $result_dir/$input.spef]
 set_dont_use $dont_use_cells
-read_spef $result_dir/$input.spef
 
 # REPAIR ON THE ROUTED LAYOUT
 # Hold is repaired here, setup by sizing, and the few nets whose slew the

@@ -19,8 +19,7 @@ if {$spef ne ""} {
     exit 1
   }
   set ::clock_tree_built 1
-  read_constraints 1
-  read_spef $spef
+  read_constraints 1 [list read_spef $spef]
 
   set header [open $spef]
   set spef_date unknown
@@ -57,8 +56,7 @@ if {$spef ne ""} {
     }
   }
 } else {
-  read_constraints 1
-  estimate_parasitics -placement
+  read_constraints 1 {estimate_parasitics -placement}
   set parasitics "placement estimates of $stage"
 }
 

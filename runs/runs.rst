@@ -23,6 +23,7 @@ P16  ac1e47e, flow 12654a6     4  sign-off          +0.316    0.00   +0.036    0
 P17  ac1e47e, flow ef7c15b     2  sign-off, clean   +0.113    0.00   +0.101    0         0    68,259 cells, 61.9 %
 P18  ac1e47e, flow 29bcfcc     2  sign-off, clean   +0.113    0.00   +0.101    0         0    68,259 cells, 61.9 %
 P18  ac1e47e, flow 29bcfcc     4  sign-off, clean   +0.316    0.00   +0.036    0         0    79,895 cells, 61.6 % of 2212 x 1580
+P19  ac1e47e, flow 5e1b707     2  sign-off          +0.154    0.00   +0.101    0         0    68,238 cells, 61.9 %
 ===  ========================  =  ================  ========  =====  ========  ========  ===  ===================================
 
 WNS and hold are the flow's extracted figures (nominal RC) up to P6 and the
@@ -48,6 +49,8 @@ bars; every stage database equals P14's file.
 P18 is release 1.1: ``make signoff`` of both levels from fresh clones of
 29bcfcc with the release bars. Every stage database equals the working
 builds' files (P14 and P16).
+P19 rebuilt ``tamarack_eq`` from the clock tree on with the SDC read after
+the parasitics in every stage, and ran the release bars on it.
 
 P13 is the four-lane level's floorplan comparison: the first line holds the
 lanes in a block in front of the tap store, the second leaves them to the
