@@ -23,7 +23,7 @@ P16  ac1e47e, flow 12654a6     4  sign-off          +0.316    0.00   +0.036    0
 P17  ac1e47e, flow ef7c15b     2  sign-off, clean   +0.113    0.00   +0.101    0         0    68,259 cells, 61.9 %
 P18  ac1e47e, flow 29bcfcc     2  sign-off, clean   +0.113    0.00   +0.101    0         0    68,259 cells, 61.9 %
 P18  ac1e47e, flow 29bcfcc     4  sign-off, clean   +0.316    0.00   +0.036    0         0    79,895 cells, 61.6 % of 2212 x 1580
-P19  ac1e47e, flow 5e1b707     2  sign-off          +0.154    0.00   +0.101    0         0    68,238 cells, 61.9 %
+P19  ac1e47e, flow bc72301     2  sign-off          +0.154    0.00   +0.101    0         0    68,238 cells, 61.9 %
 ===  ========================  =  ================  ========  =====  ========  ========  ===  ===================================
 
 WNS and hold are the flow's extracted figures (nominal RC) up to P6 and the
