@@ -113,7 +113,7 @@ $(BUILD)/place.md5: $(BUILD)/4_pdn.odb flow/global_place.tcl flow/scan_stitch.tc
 $(BUILD)/5_global_place.odb: $(BUILD)/place.md5
 	$(call run,$(OPENROAD) -no_init -exit flow/global_place.tcl,$(LOGS)/5_global_place.log)
 
-$(BUILD)/detail.md5: $(BUILD)/5_global_place.odb flow/detail_place.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(BUILD)/detail.md5: $(BUILD)/5_global_place.odb flow/detail_place.tcl flow/spare_cells.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(stamp)
 $(BUILD)/6_detail_place.odb: $(BUILD)/detail.md5
 	$(call run,$(OPENROAD) -no_init -exit flow/detail_place.tcl,$(LOGS)/6_detail_place.log)

@@ -585,6 +585,55 @@ Metal5 straps of 2.2 um at a 22.68 um pitch over the SRAMs, which cross their
 Metal4 supply pins (VDD!, VDDARRAY!, VSS!). TopMetal2 is left to the chip's
 grid, which feeds the block where its straps cross the TopMetal1 straps.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a functional fix after tape-out can
+be made in the metal and via layers alone. They are placed in groups, each
+group a row of the same mix:
+
+=================== ====== =============================================
+cell                count  use
+=================== ====== =============================================
+``sg13g2_nand2_2``  2      gates
+``sg13g2_nor2_2``   2      gates
+``sg13g2_a21oi_1``  1      and-or-invert, a small mux or an enable
+``sg13g2_inv_2``    2      inverters
+``sg13g2_mux2_2``   1      multiplexer
+``sg13g2_xor2_1``   1      exclusive-or, a parity or a compare bit
+``sg13g2_buf_2``    1      buffer, a repeater on a rerouted net
+``sg13g2_dfrbp_1``  1      flip-flop with reset, on clk_core
+``sg13g2_tielo``    3      ties every input but the reset
+``sg13g2_tiehi``    1      ties the flip-flop's ``RESET_B``
+=================== ====== =============================================
+
+A group holds 15 cells and 192 um2, 11 of them spare logic. Each tie cell
+drives at most 8 inputs, the Liberty fanout limit. The spare flip-flop's
+clock pin is on clk_core and it is a sink of the clock tree like any other
+register, so a change that uses it needs no new clock branch. It is no scan
+flip-flop and is on no chain. Outputs are left open.
+
+Groups stand on two grids. Over the whole core the pitch is 240 um, about an
+eighth of the core's width, so that no placed cell lies more than about
+170 um from a group. A change is likeliest in the lanes and their tap
+selects, the scheduler, the register port and the output stage, and over
+each of these the pitch is 150 um. A unit's region is the box between the
+10th and 90th percentile of its registers' places after global placement.
+The lanes overlap, so a place nearer than 90 um to one already taken is
+dropped. A place inside a macro's keep-out or hold strip moves straight up,
+down, left or right to the nearest free place. A base grid place inside a
+unit's region (widened by half the dense pitch) gives way to the dense grid
+there.
+
+The spares go in after global placement and before the clock tree, and
+detailed placement legalizes them. Gates and ties are set dont_touch so that
+repair neither removes nor resizes them. On the placements of release 1.1
+the rule gives 62 groups (930 cells, 11,924 um2, 1.1 % of the cell area) at
+L = 2 and 66 groups (990 cells, 12,694 um2) at L = 4. The floorplan check
+counts them from detailed placement on, checks every group's mix, ties and
+clock, and fails if a placed cell lies farther than 240 um from a group or a
+unit's region holds none.
+
 Clocks, resets and test
 -----------------------
 

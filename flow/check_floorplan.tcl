@@ -418,5 +418,124 @@ if {[llength $core_lengths] == $scan_core_chains} {
 verdict [expr {$scan_flops > 0 && [llength $lengths] == $scan_chains && [llength $scan_problems] == 0}] \
   "$scan_chains scan chains of [join $lengths {, }] flip-flops, $scan_flops in all" $scan_problems
 
+# SPARE CELLS
+# From detailed placement on, every spare group holds the whole mix, each
+# input but the clock hangs on a tie cell, each spare flip-flop on clk_core,
+# every unit that the settings name has a group inside its register region,
+# and no placed cell is farther from a group than the base pitch.
+set groups {}
+set spare_area 0.0
+set spare_problems {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_(.+)_\d+$} [$inst getName] -> group kind]} continue
+  dict lappend groups $group $inst
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      if {$net eq "NULL"} { lappend spare_problems "[$inst getName] has no supply on $pin" }
+    } elseif {[$iterm isInputSignal] && $pin eq "CLK"} {
+      if {$net eq "NULL" || [clock_port $net] ne "clk_core"} { lappend spare_problems "[$inst getName] is not clocked by clk_core" }
+    } elseif {[$iterm isInputSignal]} {
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} { set tied 1 }
+        }
+      }
+      if {!$tied} { lappend spare_problems "[$inst getName]/$pin is not tied" }
+    }
+  }
+}
+if {![dict size $groups] && [regexp {^[2-5]_} $stage]} {
+  puts "NOTE spare cells are placed in the detailed placement stage, so none are counted at $stage"
+} else {
+  set centres {}
+  dict for {group members} $groups {
+    set kinds {}
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      regexp {^spare_\d+_(.+)_\d+$} [$inst getName] -> kind
+      dict incr kinds sg13g2_$kind
+      lassign [$inst getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+    }
+    foreach {master count} $spare_mix {
+      if {![dict exists $kinds $master] || [dict get $kinds $master] != $count} {
+        lappend spare_problems "spare group $group lacks [expr {$count - ([dict exists $kinds $master] ? [dict get $kinds $master] : 0)}] of $master"
+      }
+    }
+    lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+
+  set unit_places {}
+  set farthest 0.0
+  set farthest_cell ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach centre $centres {
+      set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest ne "" && $nearest > $farthest} {
+      set farthest $nearest
+      set farthest_cell [$inst getName]
+    }
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    set name [string map {\\ {}} [$inst getName]]
+    foreach {unit pattern} $spare_units {
+      if {[regexp $pattern $name -> index]} {
+        if {[string match *% $unit]} { set unit [string map [list % $index] $unit] }
+        dict lappend unit_places $unit [list $x $y]
+        break
+      }
+    }
+  }
+  proc percentile {values fraction} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+  }
+  set unit_counts {}
+  dict for {unit places} $unit_places {
+    set xs [lmap place $places { lindex $place 0 }]
+    set ys [lmap place $places { lindex $place 1 }]
+    set x1 [percentile $xs 0.1]
+    set x2 [percentile $xs 0.9]
+    set y1 [percentile $ys 0.1]
+    set y2 [percentile $ys 0.9]
+    set reach [expr {$spare_dense_pitch / 2.0 * $dbu}]
+    set count 0
+    foreach centre $centres {
+      lassign $centre x y
+      if {$x >= $x1 - $reach && $x <= $x2 + $reach && $y >= $y1 - $reach && $y <= $y2 + $reach} { incr count }
+    }
+    lappend unit_counts "$unit $count"
+    if {!$count} { lappend spare_problems "no spare group inside the region of $unit" }
+  }
+  if {[um $farthest] > $spare_pitch} {
+    lappend spare_problems [format "%s is %.0f um from the nearest spare group" $farthest_cell [um $farthest]]
+  }
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  puts [format "NOTE spare cells: %d in %d groups, %.0f um2, %.2f %% of the cell area and %.2f points of utilization" \
+    [tcl::mathop::+ 0 {*}[lmap {group members} $groups { llength $members }]] [dict size $groups] $spare_area \
+    [expr {100.0 * $spare_area / max($cell_area, 1.0)}] [expr {100.0 * $spare_area / ([um [$core dx]] * [um [$core dy]])}]]
+  puts "NOTE spare groups in unit regions: [join $unit_counts {, }]"
+  verdict [expr {[dict size $groups] > 0 && [llength $spare_problems] == 0}] \
+    [format "spare groups: %d, every placed cell within %.0f um of one (limit %.0f um)" [dict size $groups] [um $farthest] $spare_pitch] \
+    $spare_problems
+}
+
 puts [expr {$failures ? "FLOORPLAN FAIL" : "FLOORPLAN PASS"}]
 if {$failures} { exit 1 }

@@ -2,6 +2,10 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/settings.tcl
 
 read_db $result_dir/5_global_place.odb
+
+# SPARE CELLS
+source [file dirname [info script]]/spare_cells.tcl
+
 read_constraints
 estimate_parasitics -placement
 

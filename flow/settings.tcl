@@ -26,6 +26,22 @@ set scan_chains 8
 set placement_setup_margin 1.0       ;# ns, setup repair after placement
 set scan_core_chains 7                ;# chains 0 to 6 on clk_core, the last on clk_cfg
 
+# SPARE CELLS
+# A group of spares stands within about half a pitch of any place in the
+# core, and closer where a change is likeliest. Units are found by the names
+# of their registers, a lane at a time.
+set spare_pitch 240                   ;# um, over the whole core
+set spare_dense_pitch 150             ;# um, over the units below
+set spare_tie_fanout 8                ;# the Liberty fanout limit
+set spare_mix {sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_1 1 sg13g2_inv_2 2 sg13g2_mux2_2 1
+  sg13g2_xor2_1 1 sg13g2_buf_2 1 sg13g2_dfrbp_1 1}
+set spare_units {
+  "lane %"        {^u_fir\.gen_lane\[(\d+)\]\.}
+  scheduler       {^u_scheduler\.}
+  "register port" {^(u_registers\.|u_cfg_port\.|cfg_rdata\[|core_payload_|core_read_data\[)}
+  "output stage"  {^(u_output\.|eq_[iq]\[|lane_[iq]\[)}
+}
+
 # CLOCK TREE
 set cts_cluster_size 8                ;# the Liberty fanout limit
 set cts_cluster_diameter 60           ;# um
