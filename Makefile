@@ -327,6 +327,17 @@ reset-check:
 	$(PYTHON) tests/reset_x/reset_x_check.py --design $(DESIGN_JSON) --top $(TOP) --work $(BUILD)/reset_check \
 	  $(if $(RESET_NETLIST),--netlist $(RESET_NETLIST))
 
+# ECO TIMING BY MODE
+# Setup and hold of the ECO's database at its own parasitics, per mode and
+# corner, with the port reference registers, to set beside the sign-off's.
+.PHONY: eco-modes
+eco-modes: $(BUILD)/12_eco.odb
+	@rm -f $(REPORTS)/12_eco_modes.txt
+	MODE=func SDC_FILE=$(FUNC_SDC) $(call run,$(OPENROAD) -no_init -exit flow/mode_report.tcl,$(LOGS)/12_eco_mode_func.log)
+	MODE=shift SDC_FILE=$(SHIFT_SDC) $(call run,$(OPENROAD) -no_init -exit flow/mode_report.tcl,$(LOGS)/12_eco_mode_shift.log)
+	@grep -h -E '^(func|shift) ' $(LOGS)/12_eco_mode_func.log $(LOGS)/12_eco_mode_shift.log | tee $(REPORTS)/12_eco_modes.txt
+	@test $$(grep -c 'WNS' $(REPORTS)/12_eco_modes.txt) -eq 4
+
 # CLOCK TREE REPORT
 # Insertion delay, skew, tree cells and clock network power of each clock in
 # both modes, at every corner that the full sign-off run extracted, with the
@@ -358,4 +369,5 @@ signoff: gds
 	$(MAKE) --no-print-directory solver-slack SOLVER_STAGE=final SOLVER_SPEF=$(MAX_RC_SPEF) || status=1; \
 	$(MAKE) --no-print-directory utilization || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory eco-modes || status=1; \
 	exit $$status

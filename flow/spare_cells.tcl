@@ -135,7 +135,7 @@ proc tie_pin {block db group kind pin} {
     set master [expr {$kind eq "high" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
     set name "spare_${group}_tie${kind}_$count"
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$inst findITerm [expr {$kind eq "high" ? "L_HI" : "L_LO"}]] connect $net
     lappend ::spare_fixed $inst
     dict set ties $key [dict create count $count loads 0 net $net inst $inst]
