@@ -31,7 +31,8 @@ Plan review
        pattern is indexed by the user's slot number.
      - bench ``frame`` (``OFFSET`` 36,100 and 38,000 after a ``CELL_SLOT`` load
        of 14, Np = 8 and 3) and ``workload`` (offsets 37 and 1,201, Np = 3 and
-       8, both users from slot 14 into slot 0), every output against the model;
+       8, both users from slot 14 into slot 0; at L = 4 four users at offset
+       37, Np = 3, 4, 8 and 6), every output against the model;
        model ``test_generator_matches_frame_code_and_restores`` and
        ``test_tables``
    * - 2
@@ -51,7 +52,8 @@ Plan review
      - high
      - The goal is 3.84 Mcps per lane (``eq_mcps`` over ``eq_lanes``); L is
        chosen on logic cells.
-     - bench ``workload`` (``FIGURE eq_mcps`` and ``eq_lanes``); the cell
+     - bench ``workload`` (``FIGURE eq_mcps`` and ``eq_lanes``, and all L
+       lanes delivering in at least 85 % of the chip periods); the cell
        counts of ``make cells`` in the specification, section Lane count
    * - 4
      - A disable applied at once drops the 1.5 slots still buffered, and an
@@ -142,8 +144,8 @@ Second reading of the plan
      - A per-user bank bit inverted at every slot boundary, carried with the
        tap set to its swap.
      - model ``test_bank_alternates_across_frame_end`` and
-       ``test_pending_sets_at_five_lanes``; bench ``workload`` (user 0 at
-       Np = 3 from slot 14 into slot 0)
+       ``test_pending_sets_at_five_lanes``; bench ``workload`` at both lane
+       counts (user 0 at Np = 3 from slot 14 into slot 0)
    * - P3
      - A user enabled just before slot 1 has no valid code state, and stepping
        from the frame start costs up to 35,840 cycles.

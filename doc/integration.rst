@@ -115,10 +115,33 @@ The block drew 42.5 mW on the bench workload (two users, both lanes busy) in
 release 1.0 (runs P11 and P12), from the sign-off's power analysis at the
 typical corner (1.2 V, 25 C) with the workload's own activity. In release
 1.1 ``tamarack_eq`` drew 42.6 mW (run P17) and ``tamarack_eq_l4`` 58.0 mW
-(run P16), 24.7 mW of it in the clk_core network. The four-lane workload
-starts its users one after another, so all four lanes are busy together
-only from about chip 6,300 of its 11,617, and the full-rate power of that
-level is likely to be higher.
+(run P16), 24.7 mW of it in the clk_core network. That workload started
+its users one after another, so all four lanes delivered together in only
+45.5 % of its chip periods, and the full-rate power of that level is likely
+to be higher. The present four-lane workload keeps all four lanes delivering
+in 91.1 % of its chip periods. No sign-off run has taken its power yet.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+Both layouts carry groups of spare cells (specification, Spare cells), so
+that a fix after tape-out changes Metal1 to TopMetal1 and their vias and no
+base layer. The groups are named ``spare_G_*`` and every placed cell lies
+within 240 um of one. A change is made on the routed database:
+
+- Pick the nearest group with the cells that the fix needs. Disconnect each
+  input that the fix uses from its tie net and connect it to the new signal.
+  Connect the output to its loads. The spare flip-flop's clock pin is
+  already on clk_core, and its ``RESET_B`` can move from its tie-high to the
+  core reset net.
+- Destroy the wires of every net whose pins changed, route them again with
+  incremental global routing and detailed routing, and leave every other
+  wire in place.
+- Stream the GDS and sign off the result with a ``[frozen]`` table that
+  keeps the base layers, so that the sign-off shows that no cell moved.
+
+A spare flip-flop is on no scan chain, so a fix that uses one leaves it out
+of scan test unless the change also threads it into a chain.
 
 Views
 -----

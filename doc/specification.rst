@@ -453,6 +453,17 @@ Output
   the chip of a slot start. An inactive lane keeps its slot, in which
   ``eq_valid`` stays low. There is no back-pressure.
 
+Sustained load
+  The power figure of each level is taken from the testbench's workload run,
+  in which every user is served at the full chip rate through a user frame
+  end. In that run all L lanes must deliver a result in the same FIR frame in
+  at least 85 % of the chip periods from the first chip in to the end of the
+  run. A lane delivers nothing until its user's first slot reaches the FIR, D
+  chips after the user's frame start. The run ends a frame, D and 400 chips
+  after the last user's offset, so about 91 % can be reached at L = 4, where
+  every user starts at chip 37, and about 89 % at L = 2, where the second
+  user starts at chip 1,201.
+
 Choice of D
   All users' pilot fields, 8 symbols each, may end on the same chip. An
   estimate takes 4 x (2,048 + 16) cycles of correlation, up to 2,560 - 256 Np

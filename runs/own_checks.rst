@@ -273,6 +273,30 @@ The utilization recipe that these replace printed the figures with ``grep``,
 and an earlier record found that it returned status 0 without the cell area
 line. ``make utilization`` now runs the script.
 
+Lane occupancy of the workload
+------------------------------
+
+In the workload run the bench counts the FIR frames in which every lane
+delivered a result and fails the run when they make up less than 85 % of the
+chip periods from the first chip in to the end of the run. Frames are told
+apart by the output order: a result of the same or a lower lane than the
+last, or one 24 cycles or more after it, opens the next frame.
+
+We ran the sign-off command's bench build of ``tamarack_eq_l4`` once in a
+scratch folder that held the four-lane workload vectors of release 1.1, in
+which users 1 and 3 start a slot after users 0 and 2 and the run ends two
+slots after the lag::
+
+  all 4 lanes delivering in 5,320 of 11,681 chip periods (45.5 %)
+  BENCH FAIL at 3044694.1 ns: workload: all lanes deliver in 45.5 % of the chip periods, under 85 %
+
+Both frame counts equal those that follow from the offsets. On the old
+vectors all four lanes deliver from the FIR's chip 2,597, reached when chip
+6,297 is written, to the end of the stream at chip 11,617 (5,320 frames). On
+the present vectors they deliver from the FIR's chip 37, reached when chip
+3,737 is written, to the end of the stream at chip 42,537 (38,800 frames),
+which the sign-off bench run of ``tamarack_eq_l4`` printed.
+
 Open points
 -----------
 

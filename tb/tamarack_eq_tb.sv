@@ -283,6 +283,7 @@ module tamarack_eq_tb;
   int     chips_at_reset = 0;
   longint core_release_cycle = 0;
   longint last_chip_cycle = 0;
+  longint first_chip_cycle = -1;
   bit     core_reset_seen = 1'b0;
 
   // Arrival jitter
@@ -318,6 +319,9 @@ module tamarack_eq_tb;
       chip_data <= chip_memory[chips_driven][31:0];
       chips_driven <= chips_driven + 1;
       last_chip_cycle <= core_cycle;
+      if (chips_driven == 0) begin
+        first_chip_cycle <= core_cycle;
+      end
     end else begin
       chip_valid <= 1'b0;
       chip_slot <= 1'($urandom);
@@ -461,6 +465,74 @@ module tamarack_eq_tb;
     end
     last_output_cycle = core_cycle;
     last_output_user = user;
+  endfunction
+
+  // LANE OCCUPANCY
+  // A frame's results leave in lane order within its first 24 cycles, and
+  // frames start at least 24 cycles apart. A result of the same or a lower
+  // lane than the last, or one 24 cycles or more after it, therefore opens
+  // the next frame.
+  localparam int ALL_LANES_FLOOR_PERCENT = 85;   // workload, share of chip periods
+  longint frames_all_lanes = 0;
+  longint frame_last_cycle = -1;
+  int     frame_last_user = 0;
+  logic [MAX_USERS-1:0] frame_lanes = '0;
+
+  always @(posedge clk_core) begin
+    if (outputs_armed && eq_valid && rst_core_n) begin
+      count_frame();
+    end
+  end
+
+  function automatic void close_frame();
+    if (case_lanes > 0 && frame_lanes == MAX_USERS'((1 << case_lanes) - 1)) begin
+      frames_all_lanes++;
+    end
+    frame_lanes = '0;
+  endfunction
+
+  function automatic void count_frame();
+    int user;
+    user = int'(eq_user);
+    if (frame_last_cycle < 0 || user <= frame_last_user ||
+        core_cycle - frame_last_cycle >= longint'(FRAME_CYCLES)) begin
+      close_frame();
+    end
+    frame_lanes[user] = 1'b1;
+    frame_last_cycle = core_cycle;
+    frame_last_user = user;
+  endfunction
+
+  function automatic string grouped(input longint value);
+    string  text;
+    longint rest;
+    text = "";
+    rest = value;
+    while (rest >= 1000) begin
+      text = $sformatf(",%03d%s", rest % 1000, text);
+      rest = rest / 1000;
+    end
+    return $sformatf("%0d%s", rest, text);
+  endfunction
+
+  // Frames in which every lane delivered, over the chip periods from the
+  // first chip in to the end of the run
+  function automatic void check_occupancy();
+    longint periods;
+    real    share;
+    close_frame();
+    if (first_chip_cycle < 0) begin
+      fail("workload: no chip entered");
+      return;
+    end
+    periods = (core_cycle - first_chip_cycle + CHIP_CYCLES - 1) / CHIP_CYCLES;
+    share = 100.0 * real'(frames_all_lanes) / real'(periods);
+    $display("all %0d lanes delivering in %s of %s chip periods (%0.1f %%)", case_lanes,
+             grouped(frames_all_lanes), grouped(periods), share);
+    if (share < real'(ALL_LANES_FLOOR_PERCENT)) begin
+      fail($sformatf("workload: all lanes deliver in %0.1f %% of the chip periods, under %0d %%", share,
+                     ALL_LANES_FLOOR_PERCENT));
+    end
   endfunction
 
   // Between chips the despreader pins hold the last chip delivered, and 0
@@ -1037,6 +1109,15 @@ module tamarack_eq_tb;
       $display("FIGURE eq_mcps %0.4f", real'(measured_outputs) * 1000.0 /
                                         (real'(measure_cycles) * period_ns));
       $display("FIGURE eq_lanes %0d", lanes_read);
+    end
+
+    // The power figure of the level is taken from the workload, so it must
+    // keep every lane busy for most of the run.
+    if (test_name == "workload") begin
+      if (measure_cycles == 0) begin
+        fail("workload: no measured window");
+      end
+      check_occupancy();
     end
     finish_run();
   endtask

@@ -413,24 +413,25 @@ def user_signals(rng, settings, power_db=None):
 
 # RUNS
 def workload():
-    """Every user at full rate, throughput measured.
+    """Every user at full rate through a user frame end, throughput measured.
 
-    At two lanes both users run through a user frame end. At four lanes the
-    users have pilot counts 3, 4, 8 and 6, and offsets a slot apart that put
-    all four swaps on one chip, so the FIR catches up after four swaps in a
-    row inside the measured window.
+    At four lanes the users have pilot counts 3, 4, 8 and 6 and one offset,
+    so all four swaps fall on one chip and the FIR catches up after four
+    swaps in a row inside the measured window. All four users cross their
+    frame end on that chip too.
     """
     case = Case("workload", seed=11)
     if LANES == 2:
         settings = [(0x0A5A51, 37, 3), (0x7F00D1, 1201, 8)]
     else:
-        settings = [(0x0A5A51, 37, 3), (0x7F00D1, 37 + SLOT_CHIPS, 4), (0x1C3E5F, 37, 8),
-                    (0x62A0B7, 37 + SLOT_CHIPS, 6)]
+        settings = [(0x0A5A51, 37, 3), (0x7F00D1, 37, 4), (0x1C3E5F, 37, 8), (0x62A0B7, 37, 6)]
     last_offset = max(offset for _, offset, _ in settings)
-    if LANES == 2:
-        count = last_offset + FRAME_CHIPS + LAG + 400
-    else:
-        count = last_offset + LAG + 2 * SLOT_CHIPS + 200
+
+    # An enable waits for the user's frame start, so slot 0 of the next frame
+    # reaches the FIR a frame and D after the last user's start. Every lane
+    # idles until its user's first slot reaches the FIR, which is why the
+    # four-lane users share one offset.
+    count = last_offset + FRAME_CHIPS + LAG + 400
     users = user_signals(case.rng, settings)
     words, marks = make_signal(users, count, seed=21)
     writes = []
@@ -441,9 +442,12 @@ def workload():
     for user in range(LANES):
         records = result.slots[user]
         numbers = [record.slot for record in records if record.swap_chip is not None]
-        if LANES == 2 and (14 not in numbers or numbers.index(14) + 1 >= len(numbers)
-                           or numbers[numbers.index(14) + 1] != 0):
+        swap_chips = [record.swap_chip for record in records if record.swap_chip is not None]
+        crossing = numbers.index(14) if 14 in numbers else len(numbers)
+        if crossing + 1 >= len(numbers) or numbers[crossing + 1] != 0:
             raise RuntimeError(f"workload: user {user} does not swap slot 14 then slot 0: {numbers}")
+        case.notes.append(f"user {user} swaps slot 14 after chip {swap_chips[crossing]} "
+                          f"and slot 0 after chip {swap_chips[crossing + 1]}")
         if any(record.missed for record in records if record.swap_chip is not None):
             raise RuntimeError(f"workload: user {user} missed a swap")
     case.after_estimates()

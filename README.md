@@ -150,13 +150,14 @@ Open:
   synchronizer's first stage stuck at 1; at L = 2 also `sample_last` stuck
   at 1 (not drawn at L = 4). Reasons in the run record of the own checks and
   below.
-- The L = 4 workload does not cross a user frame end (L = 2 covers it on the
-  same RTL). A user's enable takes effect at its frame start, so the run
-  would need a frame and D more chips: 45,097 against 11,617, which was
-  tried in a scratch copy, passed on the RTL and took the L = 4 bench to
-  44 s. It is not in the tree, and the four-lane power figure therefore
-  comes from a workload whose four lanes are busy together for under half
-  of the run.
+- The L = 4 workload now takes all four users through a user frame end, as
+  the L = 2 workload does. The users share offset 37, so the run lasts a
+  frame, D and 400 chips (42,537), and all four lanes deliver in the same
+  FIR frame in 38,800 of its 42,601 chip periods (91.1 %). The bench fails
+  the workload below the specification's 85 %. The four-lane power and IR
+  figures above were taken from the release 1.1 workload, in which all four
+  lanes delivered together in 45.5 % of the run, and are recomputed by the
+  next sign-off run of that level.
 - `FLAGS.MISSED` is reached at neither level. From the RTL, a swap misses
   only when its tap set is not written D chips after its slot start, and
   the solver and the request queue finish far sooner at the specified chip
