@@ -122,54 +122,51 @@ foreach sram $srams {
 }
 
 # SINKS ON TRUNK NETS
-# The tap store covers the spot where the tree builder wants the branch
-# buffers of the south-east quadrant. They end up north of it and drive leaf
-# buffers up to 600 um away, and a few registers that the builder left on
-# such a net saw 0.31 ns of slew at the typical corner against sign-off's
-# 150 ps at register clock pins. Registers far from the driver of a net that
-# also feeds clock buffers get a buffer of their own beside them. Buffering
-# every long clock wire instead met the slew but moved latencies by up to
-# 0.5 ns and cost 0.55 ns of setup after routing.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {$cts_sink_reach * $dbu}]
+# The tree builder leaves a few registers on nets that also drive clock
+# buffers, so they arrive a stage earlier than their neighbours behind the
+# leaf buffers. In release 1.1 they were the earliest sinks of clk_core, up
+# to 0.17 ns ahead of their group at the slow corner. Every such register
+# gets a buffer of its own beside the group, near or far. Clock gates on
+# these nets are left as they are, because the builder already balanced the
+# gate with the registers behind it, and a buffer added here made the
+# 4,871 registers behind three gates 0.10 ns late in release 1.1.
 set sink_buffers 0
-set far_sinks 0
+set trunk_sinks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set driver [lsearch -inline -all -not [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : ""} }] ""]
-  if {![llength $driver]} continue
-  lassign [[lindex $driver 0] getAvgXY] -> driver_x driver_y
   set feeds_buffers 0
-  set far {}
+  set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
       set feeds_buffers 1
       continue
     }
+    if {[string match sg13g2_slgcp_* $master]} continue
     lassign [$iterm getAvgXY] -> x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { lappend far [list $x $y $iterm] }
+    lappend sinks [list $x $y $iterm]
   }
-  if {!$feeds_buffers || ![llength $far]} continue
-  set x [expr {[tcl::mathop::+ {*}[lmap item $far { lindex $item 0 }]] / [llength $far] / double($dbu)}]
-  set y [expr {[tcl::mathop::+ {*}[lmap item $far { lindex $item 1 }]] / [llength $far] / double($dbu)}]
+  if {!$feeds_buffers || ![llength $sinks]} continue
+  set x [expr {[tcl::mathop::+ {*}[lmap item $sinks { lindex $item 0 }]] / [llength $sinks]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $sinks { lindex $item 1 }]] / [llength $sinks]}]
   set name clkbuf_sink_$sink_buffers
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_sink_buffer] $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
-  foreach item $far {
+  foreach item $sinks {
     set iterm [lindex $item 2]
     $iterm disconnect
     $iterm connect $output
   }
-  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
   incr sink_buffers
-  incr far_sinks [llength $far]
+  incr trunk_sinks [llength $sinks]
 }
-puts "buffered $far_sinks far registers on $sink_buffers trunk nets"
+puts "buffered $trunk_sinks registers on $sink_buffers trunk nets"
 global_connect
 detailed_placement
 

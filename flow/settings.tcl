@@ -48,7 +48,6 @@ set cts_cluster_diameter 60           ;# um
 set cts_buffer_distance 100           ;# um between trunk buffers
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
-set cts_sink_reach 100                ;# um, farthest register on a trunk net
 set cts_sink_buffer sg13g2_buf_8
 
 # REPAIR
