@@ -688,6 +688,19 @@ resets come straight from their pins. Clock gates are the kit's
 lane's tap registers, the FIR window, the estimator accumulators and the
 solver.
 
+The clk_core tree is built by the tree builder from the clock pin at the
+middle of the north edge. Registers are clustered by 8 within 60 um, the
+Liberty fanout limit, and the trunk is rebuffered every 100 um, which puts
+16 to 18 cells between the port and a register. Each clock gate is a sink
+of the upper tree and has a tree of its own below it, which the builder
+balances against the ungated registers with delay buffers. The SRAM clock
+pins are left out of the tree and each is driven by a buffer beside the
+leaf buffer of its nearest capture register, so that a read and its capture
+see the same latency. A register that the builder leaves on a net that also
+drives clock buffers gets a buffer of its own, so that it is no stage ahead
+of its neighbours. A clock gate on such a net gets none, since that would
+undo the builder's balance.
+
 Names used by the constraints
   ===================================== ==========================================
   instance or register                  role

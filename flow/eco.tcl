@@ -34,31 +34,40 @@ remove_fillers
 set before [net_pins $block]
 global_route -start_incremental
 
-# CAPACITANCE
+# CAPACITANCE AND SLEW
 # A hold delay cell can meet its 300 fF limit at nominal RC and break it at
 # maximum RC (hold30559 of the first four-lane sign-off, 317 fF). Every driver
 # over its limit at the sign-off corners gets a buffer beside it, which takes
 # its load and keeps its delay.
-proc capacitance_violators {} {
+# Slew is taken at the same corners. Route repair's slew step works at
+# nominal RC with a margin, and a buf_2 that drives the same data bit to both
+# halves of bank 3, 500 um apart, passed it and reached 0.645 ns against the
+# SRAM's 0.595 ns at maximum RC (first P20 sign-off). A buffer over its
+# limit is upsized, any other driver gets a buffer beside it.
+proc violators {kind} {
   sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
+  report_check_types -max_$kind -violators
   set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text \n] {
-    if {[regexp {^(max capacitance|Pin +Limit +Cap +Slack|-+|\s*)$} $line]} continue
+    if {[regexp {^(max capacitance|max slew|Pin +Limit +(Cap|Slew) +Slack|-+|\s*)$} $line]} continue
     if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} $line - pin]} {
-      error "capacitance report: unparsed line '$line'"
+      error "$kind report: unparsed line '$line'"
     }
     lappend pins $pin
   }
   return $pins
 }
-set cap_lines {}
-foreach pin [capacitance_violators] {
+proc violating_iterm {kind pin} {
   set found [get_pins -quiet $pin]
   if {$found eq ""} { set found [get_pins -quiet [string map {[ \\[ ] \\]} $pin]] }
-  if {$found eq ""} { error "capacitance report: no pin $pin" }
-  set iterm [sta::sta_to_db_pin $found]
+  if {$found eq ""} { error "$kind report: no pin $pin" }
+  return [sta::sta_to_db_pin $found]
+}
+
+set cap_lines {}
+foreach pin [violators capacitance] {
+  set iterm [violating_iterm capacitance $pin]
   set inst [$iterm getInst]
   set net_name [[$iterm getNet] getName]
   lassign [$inst getLocation] x y
@@ -67,6 +76,33 @@ foreach pin [capacitance_violators] {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name eco_cap_$index -net_name eco_cap_net_$index
   lappend cap_lines "$net_name: $eco_buffer added after [[$inst getMaster] getName] [$inst getName]"
+}
+
+set slew_lines {}
+set slew_nets {}
+foreach pin [violators slew] {
+  set net [[violating_iterm slew $pin] getNet]
+  if {$net ni $slew_nets} { lappend slew_nets $net }
+}
+foreach net $slew_nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} { error "slew report: [$net getName] has no driver" }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master] && $master ne $eco_buffer} {
+    replace_cell [get_cells [$inst getName]] $eco_buffer
+    lappend slew_lines "[$net getName]: $master [$inst getName] upsized to $eco_buffer"
+  } else {
+    lassign [$inst getLocation] x y
+    set index [llength $slew_lines]
+    insert_buffer -buffer_cell $eco_buffer -net [get_nets [$net getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    lappend slew_lines "[$net getName]: $eco_buffer added after $master [$inst getName]"
+  }
 }
 
 # SETUP AND HOLD
@@ -95,4 +131,5 @@ read_spef -corner fast $result_dir/12_eco_min_rc.spef
 write_stage_report 12_eco "extracted, nominal rules scaled to the sign-off's maximum and minimum RC" [list \
   [format "before the ECO: slow setup WNS %.3f ns, fast hold WNS %.3f ns, slow hold WNS %.3f ns" {*}$before_slack] \
   "capacitance ECO on [llength $cap_lines] nets" {*}$cap_lines \
+  "slew ECO on [llength $slew_lines] nets" {*}$slew_lines \
   "$rerouted nets routed again" "router markers $markers" "antenna nets $antenna_nets"]
