@@ -2,38 +2,38 @@ name,figure,value
 tamarack_eq,bench_eq_lanes,2
 tamarack_eq,bench_eq_mcps,7.68
 tamarack_eq,bench_solver_latency,234
-tamarack_eq,cell_area_um2,1.16303e+06
+tamarack_eq,cell_area_um2,1.17731e+06
 tamarack_eq,core_area_um2,2.96103e+06
 tamarack_eq,die_area_um2,3.08969e+06
 tamarack_eq,die_aspect,1.40006
 tamarack_eq,eq_mcps_per_lane,3.84
 tamarack_eq,excepted_endpoints,680
 tamarack_eq,exceptions,18
-tamarack_eq,hold_slack_ns,0.086377
+tamarack_eq,hold_slack_ns,0.105973
 tamarack_eq,max_delays_ns,8
 tamarack_eq,period_ns,8.138
-tamarack_eq,power_mw,42.4688
-tamarack_eq,setup_slack_ns,0.045666
+tamarack_eq,power_mw,46.124
+tamarack_eq,setup_slack_ns,0.236344
 tamarack_eq,solver_latency_spread,0
 tamarack_eq,synth_cells,117067
 tamarack_eq,timed_endpoints,38356
-tamarack_eq,wire_length_um,3.37562e+06
+tamarack_eq,wire_length_um,3.34891e+06
 tamarack_eq_l4,bench_eq_lanes,4
 tamarack_eq_l4,bench_eq_mcps,15.3602
 tamarack_eq_l4,bench_solver_latency,234
-tamarack_eq_l4,cell_area_um2,1.39775e+06
+tamarack_eq_l4,cell_area_um2,1.41219e+06
 tamarack_eq_l4,core_area_um2,3.35789e+06
 tamarack_eq_l4,die_area_um2,3.4948e+06
 tamarack_eq_l4,die_aspect,1.39986
 tamarack_eq_l4,eq_mcps_per_lane,3.84005
 tamarack_eq_l4,excepted_endpoints,1056
 tamarack_eq_l4,exceptions,18
-tamarack_eq_l4,hold_slack_ns,0.035868
+tamarack_eq_l4,hold_slack_ns,0.078833
 tamarack_eq_l4,max_delays_ns,8
 tamarack_eq_l4,period_ns,8.138
-tamarack_eq_l4,power_mw,58.0364
-tamarack_eq_l4,setup_slack_ns,0.316382
+tamarack_eq_l4,power_mw,62.8818
+tamarack_eq_l4,setup_slack_ns,0.147158
 tamarack_eq_l4,solver_latency_spread,0
 tamarack_eq_l4,synth_cells,137292
 tamarack_eq_l4,timed_endpoints,47626
-tamarack_eq_l4,wire_length_um,3.96083e+06
+tamarack_eq_l4,wire_length_um,3.98343e+06
