@@ -61,17 +61,17 @@ TopMetal1. TopMetal2 is left free for the chip's grid. The block's supply
 pins are its vertical TopMetal1 straps, which the chip's TopMetal2 straps
 must cross and connect to by vias.
 
-==========================  =====================  =====================
-figure                      tamarack_eq            tamarack_eq_l4
-==========================  =====================  =====================
-outline                     2,079.84 x 1,485.54 um 2,211.84 x 1,580.04 um
-``eq_*`` pins               east edge, above and   east edge, below the
-                            below the tap store    tap store
-TopMetal1 strap pairs       27                     29
-chip VDD straps (k)         0 to 6                 0 to 7
-chip VSS straps (k)         0 to 6                 0 to 6
-feed points, VDD and VSS    189 and 189            232 and 203
-==========================  =====================  =====================
+==========================  =======================  =======================
+figure                      tamarack_eq              tamarack_eq_l4
+==========================  =======================  =======================
+outline                     2,079.84 x 1,485.54 um   2,211.84 x 1,580.04 um
+``eq_*`` pins               east edge, above and     east edge, below the
+                            below the tap store      tap store
+TopMetal1 strap pairs       27                       29
+chip VDD straps (k)         0 to 6                   0 to 7
+chip VSS straps (k)         0 to 6                   0 to 6
+feed points, VDD and VSS    189 and 189              232 and 203
+==========================  =======================  =======================
 
 The block's own TopMetal1 straps stand in pairs every 75.6 um, VSS at
 x = 30.88 um and VDD at x = 68.68 um for the first pair, each strap 2.2 um
@@ -93,9 +93,9 @@ The analysis feeds the block at each crossing as an ideal source on the
 TopMetal1 strap, so the resistance of the chip's straps and vias is not in
 the figure. In release 1.0 (runs P11 and P12) the drop of ``tamarack_eq`` was
 0.16 % of the supply on VDD (1.89 mV) and 0.12 % on VSS, at 42.5 mW. In
-release 1.1 the worst rail dropped 0.117 % (1.41 mV) at 42.6 mW for
-``tamarack_eq`` (run P17) and 0.108 % (1.29 mV) at 58.0 mW for
-``tamarack_eq_l4`` (run P16).
+run P20 the worst rail dropped 0.134 % (1.60 mV, VSS) at 46.1 mW for
+``tamarack_eq`` and 0.101 % (1.21 mV, VDD) at 62.9 mW for
+``tamarack_eq_l4``.
 
 Fill
 ~~~~
@@ -113,13 +113,13 @@ Power
 
 The block drew 42.5 mW on the bench workload (two users, both lanes busy) in
 release 1.0 (runs P11 and P12), from the sign-off's power analysis at the
-typical corner (1.2 V, 25 C) with the workload's own activity. In release
-1.1 ``tamarack_eq`` drew 42.6 mW (run P17) and ``tamarack_eq_l4`` 58.0 mW
-(run P16), 24.7 mW of it in the clk_core network. That workload started
-its users one after another, so all four lanes delivered together in only
-45.5 % of its chip periods, and the full-rate power of that level is likely
-to be higher. The present four-lane workload keeps all four lanes delivering
-in 91.1 % of its chip periods. No sign-off run has taken its power yet.
+typical corner (1.2 V, 25 C) with the workload's own activity. With the
+spare cells and the clock tree of run P20, ``tamarack_eq`` draws 46.1 mW,
+20.2 mW of it in the clk_core network. The four-lane workload keeps all
+four lanes delivering in 91.1 % of its chip periods, and ``tamarack_eq_l4``
+draws 62.9 mW on it (run P20). Release 1.1's four-lane figure of 58.0 mW
+came from a workload in which all four lanes delivered together in only
+45.5 % of the run.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -200,9 +200,9 @@ its figures also start at the clock pins. The first three rows below are from th
 layout with its sign-off parasitics and the functional constraints that the
 P9 sign-off read. The first row is the models without OCV against the
 check's earlier figures, which still held the clock driving cell's delay.
-The last three rows are release 1.0 and both levels of release 1.1, from the
-view check inside ``make signoff`` of runs P12, P17 and P16. The release
-run P18 of each level gave the same figures.
+The next three rows are release 1.0 and both levels of release 1.1, from the
+view check inside ``make signoff`` of runs P12, P17 and P16 (the release
+run P18 of each level gave the same figures), and the last two are run P20.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +242,16 @@ run P18 of each level gave the same figures.
      - +0.088 ns (``scan_out[6]`` clock-to-output)
      - 0 of 439
      - +0.037 ns (``scan_out[6]`` clock-to-output)
+   * - ``tamarack_eq``, run P20
+     - 0 of 439
+     - +0.093 ns (``scan_out[5]`` clock-to-output)
+     - 0 of 439
+     - +0.039 ns (``scan_out[5]`` clock-to-output)
+   * - ``tamarack_eq_l4``, run P20
+     - 0 of 439
+     - +0.085 ns (``cfg_rdata[22]`` clock-to-output)
+     - 0 of 439
+     - +0.036 ns (``cfg_rdata[22]`` clock-to-output)
 
 A negative difference is optimistic. With OCV the setup and hold arcs agree
 within 0.001 ns, because the flow corrects them by the same timing that the

@@ -242,28 +242,31 @@ used hand-made or scratch copies, not a routed layout of release 1.1.
 =================================  ====================================  =====================================
 check                              damaged input                         result
 =================================  ====================================  =====================================
-utilization                        final report without its cell area    ``UTILIZATION FAIL: ... holds 0 cell
-(``tests/utilization/``)           line                                  area lines, expected 1``, status 1
-utilization                        final report missing                  ``UTILIZATION FAIL: cell area can't
-                                                                         be read``, status 1
+utilization                        final report without its cell area    ``UTILIZATION FAIL: ... holds 0``
+(``tests/utilization/``)           line                                  ``cell area lines, expected 1``,
+                                                                         status 1
+utilization                        final report missing                  ``UTILIZATION FAIL: cell area``
+                                                                         ``can't be read``, status 1
 floorplan check, lane block        the placer's four-lane layout         ``FAIL lane block of 4 lanes``, every
                                    (``LANE_BLOCK=0``, P13) checked with  tap register of lane 0 outside the
                                    the lane block expected               tap area
 tap store ``user_in_range``        its bound lowered to user 0, in a     every one of the 8 bench runs at
 assertion (RTL)                    scratch copy, L = 2                   L = 2 failed on the assertion
-bench, result spacing              output spacing reduced to 5 at L = 4  ``user 1 output 5 cycles after user
-                                                                         0, the spacing is 6``
-bench, stall within a frame        output spacing raised to 7 at L = 4   ``user 2 output 14 cycles after user
-                                                                         0 in one frame, at most 12 allowed``
-bench, lag band                    tap store reads granted every 16      ``lag ranges from 3737 to 3761
-                                   cycles                                chips``
+bench, result spacing              output spacing reduced to 5 at L = 4  ``user 1 output 5 cycles after``
+                                                                         ``user 0, the spacing is 6``
+bench, stall within a frame        output spacing raised to 7 at L = 4   ``user 2 output 14 cycles after``
+                                                                         ``user 0 in one frame, at most 12``
+                                                                         ``allowed``
+bench, lag band                    tap store reads granted every 16      ``lag ranges from 3737 to 3761``
+                                   cycles                                ``chips``
 bench, solve cycles of every user  user 3's reads removed from the       ``no SOLVE_CYCLES read of user 3``
                                    frame script
 generator, lane count              ``--lanes 4`` against the two-lane    raised
                                    top
 generator, tap sets loaded         frame run cut at chip 4,800           ``only users [0] load a tap set``
-ECO stage, capacitance report      a violator line without its slack,    ``capacitance report: unparsed line
-(``flow/eco.tcl``)                 fed to the stage's parser             'hold1/X 0.30 0.32 slack missing'``
+ECO stage, capacitance report      a violator line without its slack,    ``capacitance report: unparsed``
+(``flow/eco.tcl``)                 fed to the stage's parser             ``line 'hold1/X 0.30 0.32 slack``
+                                                                         ``missing'``
 =================================  ====================================  =====================================
 
 The bench's damaged inputs were RTL or script copies in a scratch folder;

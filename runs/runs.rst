@@ -24,6 +24,8 @@ P17  ac1e47e, flow ef7c15b     2  sign-off, clean   +0.113    0.00   +0.101    0
 P18  ac1e47e, flow 29bcfcc     2  sign-off, clean   +0.113    0.00   +0.101    0         0    68,259 cells, 61.9 %
 P18  ac1e47e, flow 29bcfcc     4  sign-off, clean   +0.316    0.00   +0.036    0         0    79,895 cells, 61.6 % of 2212 x 1580
 P19  ac1e47e, flow bc72301     2  sign-off          +0.154    0.00   +0.101    0         0    68,238 cells, 61.9 %
+P20  ac1e47e, flow 7464198     2  sign-off, clean   +0.236    0.00   +0.106    0         0    69,240 cells, 62.4 %
+P20  ac1e47e, flow 2075ed5     4  sign-off          +0.147    0.00   +0.079    0         0    80,927 cells, 62.0 % of 2212 x 1580
 ===  ========================  =  ================  ========  =====  ========  ========  ===  ===================================
 
 WNS and hold are the flow's extracted figures (nominal RC) up to P6 and the
@@ -51,6 +53,12 @@ P18 is release 1.1: ``make signoff`` of both levels from fresh clones of
 builds' files (P14 and P16).
 P19 rebuilt ``tamarack_eq`` from the clock tree on with the SDC read after
 the parasitics in every stage, and ran the release bars on it.
+P20 is the release 1.2 build of both levels from fresh clones of 7464198
+(parasitics before the SDC, four-lane workload, clock tree fix, spare
+cells). The two-lane layout passed every check at 2075ed5; its first
+sign-off at 7464198 failed only the record. The four-lane build was
+continued from the ECO stage at 2075ed5 after its first sign-off failed the
+record and two SRAM input slews.
 
 P13 is the four-lane level's floorplan comparison: the first line holds the
 lanes in a block in front of the tap store, the second leaves them to the
@@ -59,7 +67,7 @@ placer, which was kept. Its WNS and TNS are the flow's global-route figures
 
 Records, one for each run or group of runs, under the titles that the run
 numbers above name, and the record of the project's own checks. Pictures:
-`p3_placement.png` (placed), `layout_small.png` (routed, run P14),
-`layout_l4_small.png` (routed, four lanes, run P16),
+`p3_placement.png` (placed), `layout_small.png` (routed, run P20),
+`layout_l4_small.png` (routed, four lanes, run P20),
 `p13_placement.png` and `p13_global_route.png` (four lanes, both
 arrangements).

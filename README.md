@@ -10,135 +10,128 @@ one 256x48 for the taps) and a 50 MHz register port. Two macros are built
 from the same RTL: `tamarack_eq` with two lanes (release 1.0) and
 `tamarack_eq_l4` with four lanes (release 1.1).
 
-![routed layout of tamarack_eq, run P14](runs/layout_small.png)
+![routed layout of tamarack_eq, run P20](runs/layout_small.png)
 
-![routed layout of tamarack_eq_l4, run P16](runs/layout_l4_small.png)
+![routed layout of tamarack_eq_l4, run P20](runs/layout_l4_small.png)
 
-Release 1.1 is commit 29bcfcc, and both levels are **signed off** at it.
-In run P18 each level was built by `make signoff
-SIGNOFF_FLAGS=--release` from its own fresh clone of 29bcfcc with an empty
-build folder. Both gave SIGNOFF PASS with the release bars (30 checks, lock
-2 of 2, record 21 of 21), and every own script passed. Every stage database
-of both builds, from `1_synth.v` to `final.odb`, `final.def` and `final.v`,
-is the same file as in the working builds P14 (`tamarack_eq`) and P16
-(`tamarack_eq_l4`), and every sign-off figure is the same. The pictures
-therefore show the released layouts.
+Both levels are **signed off** at commit 2075ed5 with the release bars
+(`signoff run --release`, run P20), and every own script passed. Each was
+built by `make signoff SIGNOFF_FLAGS=--release` in its own fresh clone of
+7464198, beside the lock, with an empty build folder. The first sign-off
+of each level failed the record check on figures that the release 1.2
+changes moved, and the four-lane one also failed two SRAM input slews. The
+ECO stage now repairs slew at the sign-off corners (34dcd42) and the moved
+figures are recorded (2075ed5). The four-lane build was continued from the
+ECO stage at 2075ed5. The two-lane ECO at 2075ed5 gave the same database
+file as before, so its layout stands. Release 1.2 is therefore not made
+yet: it needs both levels built from a clean clone of one commit, which the
+next run does. Release 1.1 (commit 29bcfcc, run P18) remains the last
+release made that way.
 
 ## Targets and results
 
-Figures come from run P18, the release run of each level, and equal those
-of the working builds P14 and P17 (`tamarack_eq`) and P16
-(`tamarack_eq_l4`), which the run records discuss. Setup is read at maximum
-RC and hold at minimum RC, with 5 % OCV.
+Figures come from run P20: for `tamarack_eq` its build from a fresh clone
+of 7464198, whose layout the ECO at 2075ed5 left unchanged, and for
+`tamarack_eq_l4` the same kind of build continued from the ECO stage at
+2075ed5. The run record gives release 1.1's figures beside them. Setup is
+read at maximum RC and hold at minimum RC, with 5 % OCV.
 
-| target | required | tamarack_eq (P18) | tamarack_eq_l4 (P18) | source |
+| target | required | tamarack_eq (P20) | tamarack_eq_l4 (P20) | source |
 |---|---|---|---|---|
-| clk_core setup, slow, max RC, 5 % OCV, 250 ps uncertainty | slack >= 0 | +0.113 ns (func), +2.947 ns (shift) | +0.316 ns (func), +2.732 ns (shift) | sign-off |
-| hold at slow and fast, 50 ps uncertainty | slack >= 0 | +0.338 ns slow, +0.101 ns fast | +0.273 ns slow, +0.036 ns fast | sign-off |
+| clk_core setup, slow, max RC, 5 % OCV, 250 ps uncertainty | slack >= 0 | +0.236 ns (func), +2.784 ns (shift) | +0.147 ns (func), +2.813 ns (shift) | sign-off |
+| hold at slow and fast, 50 ps uncertainty | slack >= 0 | +0.332 ns slow, +0.106 ns fast | +0.344 ns slow, +0.079 ns fast | sign-off |
 | clk_cfg 50 MHz, scan shift 25 MHz | slack >= 0 | met in both modes | met in both modes | sign-off |
-| port budgets: chips 3.7 ns in, results 3.3 ns out, register port 10 ns | as specified | SDC check passes; port registers within 0.238 ns of the mean clock arrival at slow | SDC check passes; within 0.241 ns | sign-off |
-| slew, capacitance, fanout 8 | Liberty limits | no violation | no violation (after the capacitance ECO) | sign-off |
-| register clock-pin slew at typical | <= 150 ps | 66.4 ps | 52.3 ps | sign-off |
-| outline | 1.4:1, fixed | 2,079.84 x 1,485.54 um | 2,211.84 x 1,580.04 um (1.3999) | goals in `signoff/NAME.toml` |
+| port budgets: chips 3.7 ns in, results 3.3 ns out, register port 10 ns | as specified | SDC check passes; port registers within 0.055 ns of the mean clock arrival at slow | SDC check passes; within 0.174 ns | sign-off |
+| slew, capacitance, fanout 8 | Liberty limits | no violation | no violation (after the ECO's slew step) | sign-off |
+| register clock-pin slew at typical | <= 150 ps | 49.4 ps | 60.1 ps | sign-off |
+| outline | 1.4:1, fixed | 2,079.84 x 1,485.54 um | 2,211.84 x 1,580.04 um (1.3999), die-area goal of the lock met | goals |
 | starting utilization | 56 % | 56.65 % | 55.88 % | floorplan check |
 | pin sides | chips west, results east, port, clocks, resets north | pass | pass | floorplan check |
 | layers | Metal1 to TopMetal1 | pass | pass | sign-off; floorplan check |
-| static IR drop, fed at the chip strap crossings | 3 % per rail | 0.117 % (1.41 mV) at 42.60 mW | 0.108 % (1.29 mV) at 58.04 mW | sign-off |
+| static IR drop, fed at the chip strap crossings | 3 % per rail | 0.134 % (1.60 mV) at 46.12 mW | 0.101 % (1.21 mV) at 62.88 mW | sign-off |
 | DRC, LVS, antennas, routing | clean | 0 DRC violations, LVS passes, 0 antenna violations, 0 router markers | the same | sign-off |
 | solver latency | fixed, <= 448 cycles | 234 cycles, every user and slot | 234 cycles, every user and slot | bench |
-| solver stage balance | every stage within 1.5 ns of the worst | spread 1.084 ns (0.682 to 1.766 ns), 15 of 15 stages | spread 1.214 ns (0.316 to 1.530 ns), 15 of 15 stages | `make solver-slack` |
-| throughput | 3.84 Mcps per lane | 7.68 Mcps over 2 lanes | 15.36 Mcps over 4 lanes | bench |
-| register cloning record | fanout and cone slack before and after | 43 registers, 62 clones (`runs/p14_clone_registers.txt`) | 43 registers, 101 clones (`runs/p15_clone_registers.txt`) | cloning stage |
+| solver stage balance | every stage within 1.5 ns of the worst | spread 1.477 ns (0.311 to 1.787 ns), 15 of 15 stages | spread 1.330 ns (0.147 to 1.478 ns), 15 of 15 stages | `make solver-slack` |
+| throughput | 3.84 Mcps per lane | 7.68 Mcps over 2 lanes | 15.36 Mcps over 4 lanes, all four lanes delivering in 91.1 % of the workload | bench |
+| register cloning record | fanout and cone slack before and after | 43 registers, 62 clones (`runs/p20_clone_registers.txt`) | 43 registers, 100 clones (`runs/p20_l4_clone_registers.txt`) | cloning stage |
 | bench quality | coverage 90 %, mutants 26/30 and 14/20 | lines 99.3 %, branches 98.1 %; 27/30, 18/20 | lines 99.3 %, branches 98.5 %; 27/30, 19/20 | sign-off |
-| RTL equal to the final netlist | rtl check passes | passes, 7 of 7 (12 of 27,783 points on random runs) | passes, 7 of 7 (24 of 33,692 points on random runs) | sign-off |
-| timing models against sign-off port timing | within 2 % of the period | 0 of 439 arcs beyond, largest +0.093 ns slow, +0.039 ns fast | 0 of 439 arcs beyond, largest +0.088 ns slow, +0.037 ns fast | view check |
-| clock tree (own report) | figures only | clk_core 2.162 to 2.747 ns at slow, skew 0.585 ns, 1,625 buffers and 5 gates; 17.0 mW of 42.6 mW at typical | clk_core 2.566 to 3.092 ns at slow, skew 0.526 ns, 2,113 buffers and 7 gates; 24.7 mW of 58.0 mW at typical | `make clock-report` |
+| RTL equal to the final netlist | rtl check passes | passes, 7 of 7 | passes, 7 of 7 | sign-off |
+| timing models against sign-off port timing | within 2 % of the period | 0 of 439 arcs beyond, largest +0.093 ns slow, +0.039 ns fast | 0 of 439 arcs beyond, largest +0.085 ns slow, +0.036 ns fast | view check |
+| clock tree (own report) | figures only | clk_core 2.268 to 2.656 ns at slow, skew 0.388 ns, 1,778 buffers and 5 gates; 20.2 mW of 46.1 mW at typical | clk_core 2.589 to 3.012 ns at slow, skew 0.423 ns, 2,181 buffers and 7 gates; 26.0 mW of 62.9 mW at typical | `make clock-report` |
+| spare cells | figures only | 62 groups, 930 cells, 11,924 um2 (1.0 % of the cell area), every cell within 205 um of a group | 66 groups, 990 cells, 12,694 um2 (0.9 % of the cell area), every cell within 231 um of a group | floorplan check |
 
 ## RTL freeze
 
 Release 1.0 froze the RTL at c1a0d00. Release 1.1 changed it once, at
 ac1e47e, for the release review's finding on the lane registers and for the
-four-lane top; the routed runs P13 to P18 use that RTL. A later change needs
+four-lane top; the routed runs P13 to P20 use that RTL. A later change needs
 a reason from a report, a review or a failing test, named in its commit. The
 outlines are held by goals in `signoff/tamarack_eq.toml` and
 `signoff/tamarack_eq_l4.toml`.
 
 ## Closed and open
 
-Closed in this round (release 1.1 work):
-- The four-lane top `tamarack_eq_l4` beside `tamarack_eq`. Both tops include
-  one port list and one body, so both levels name their registers alike.
-  `make ... LEVEL=tamarack_eq_l4` selects it; every level has its own
-  design description, settings file (`flow/levels/`), build folder,
-  sign-off configuration, IR feed points and hand-off folder.
-- `tap_flight_lane`, `tap_return_lane` and `tap_set_clear_user` are sized
-  from `LANES` (six flip-flops fewer at two lanes). `tamarack_eq` was rebuilt
-  from synthesis on its fixed outline (run P14) and signed off again.
-- Synthesis and the register alias list read the design through one file,
-  `flow/synth_read.tcl`.
-- The outline of `tamarack_eq_l4`, fixed from its first synthesis by the
-  rule of release 1.0 and held by goals; the lock's limits of the level are
-  included.
-- The four-lane floorplan was chosen at placement and global route against a
-  lane block held in front of the tap store (run record P13). The placer's
-  arrangement was 0.38 ns better and used 14 % less wire, so the tap store
-  sits at the top of the band with its pins facing the lanes, and the lanes
-  are left to the placer. `tamarack_eq` keeps its floorplan.
-- The bench runs at either lane count (bench define `TAMARACK_EQ_L4`,
-  vectors in `tests/cases/l4/` from `tests/generate_cases.py --lanes 4`). At
-  L = 4 it checks six-cycle spacing, stalls and one solver latency for all
-  four users, covers users 2 and 3 in every run, and exercises the tap
-  store's `user_in_range` assertion (review finding D2).
-- A sign-off ECO stage (`flow/eco.tcl`, stage `12_eco`) times the filled
-  layout with the flow's extraction scaled to the sign-off's RC corners,
-  which reproduced the sign-off's slack exactly, and repairs the last
-  violations: a buffer beside each driver over its capacitance limit,
-  resizing for setup and delay cells for hold. Route repair and the ECO
-  share their reroute procedures (`flow/reroute.tcl`).
-- `tamarack_eq_l4` is routed and signed off (run P16): SIGNOFF PASS with 29
-  checks, and every own script passed. Its first sign-off failed one
-  capacitance item on a hold delay cell at maximum RC, which the ECO's
-  capacitance step repaired.
-- `tamarack_eq` was built by `make signoff` from a fresh clone with an empty
-  build folder and passed `signoff run --release` and every own script (run
-  P17). Every stage database of that build equals the working build P14
-  byte for byte, and the present ECO stage gives the same layout.
-- The four-lane level's figures are recorded in `runs/signoff.csv`
-  (`--record` in P16).
-- Release 1.1 (run P18): both levels from fresh clones of 29bcfcc, each
-  beside the lock, gave SIGNOFF PASS with `--release`, lock 2 of 2 and
-  record 21 of 21, and every own script passed. The four-lane build from a
-  clean clone reproduced the working build P16 file for file, although
-  P16's stages had run under three revisions of their scripts.
-- A clock-tree report of our own (`make clock-report`, in `make signoff`),
-  a utilization script that fails on a missing or damaged report, and the
-  scan, reset and view checks for either level.
-- CI runs both levels side by side (lock, design, bench, coverage, mutants,
-  flow through global placement, floorplan check, early sign-off), and
-  within each level the bench beside the flow. `.ci/run` with an empty HOME
-  on a fresh clone of this layout of the Makefile passed in 1,175 s, against
-  1,521 s with each level in series. The series run shared this machine
-  with the end of two sign-off runs in its first minutes; the parallel run
-  had it alone.
+Closed in this round (release 1.2 work, run record P20):
+- Every stage from the clock tree on loads its parasitics before it reads
+  the SDC, so the port budgets count from a register picked on the
+  latencies that the stage times (run record P19). `make eco-modes`, run by
+  `make signoff`, times the ECO's database per mode and corner and names
+  the port reference registers. The ECO's setup and hold agree with the
+  sign-off's within 1 ps in every mode and corner at four lanes, and at two
+  lanes but for 7 ps of slow hold, whose cause is under Open. The four-lane fast hold, the thinnest margin
+  of release 1.1 (+0.036 ns), is +0.079 ns.
+- The four-lane workload takes all four users through a user frame end,
+  with all four lanes delivering in 91.1 % of the run, and the bench fails
+  the workload below 85 %. The level's power (62.88 mW) and IR drop come
+  from it. Coverage and mutant scores are those of release 1.1.
+- The clock tree's skew was traced to its causes. The flow's own trunk-net
+  step had put buffers before three of the five clock gates after the tree
+  builder balanced them, and had left near registers on trunk nets a stage
+  early. Both are fixed. The clk_core skew at slow fell from 0.585 to
+  0.388 ns at two lanes and from 0.526 to 0.423 ns at four, with fewer
+  hold delay cells at both.
+- Spare cells for metal-only changes: 62 groups at two lanes and 66 at
+  four, on a 240 um grid and a 150 um grid over the lanes, scheduler,
+  register port and output stage (specification, Spare cells; integration
+  notes, Metal-only changes). The floorplan check counts them, their mix,
+  ties, clock and spread, and every sign-off check passed with them in.
+- The ECO stage repairs slew at the sign-off corners as well as
+  capacitance, after two SRAM data inputs of the first four-lane sign-off
+  read 0.645 ns against 0.595 ns.
+- The lock's die-area goal for `tamarack_eq_l4` is in, and met.
+- CI with both levels passed in 1,326 s on a fresh clone of 7464198 with an
+  empty HOME, while both release builds ran on the same machine.
+
+Release 1.1's closed items are in its run record (P18) and the earlier
+records.
 
 Open:
-- With `--release` the command left out the kit's extra DRC rules. The
-  plain runs P14 and P16 ran them on the same layouts and passed.
-- The limits file of `tamarack_eq_l4` carries no die-area goal yet. The
-  outline is held by the width and height goals in
-  `signoff/tamarack_eq_l4.toml` (2,211.84 x 1,580.04 um, 3,494,796 um2).
-- At four lanes the fast hold slack is +0.036 ns, on a port path from
-  `scan_in[6]`, where the ECO stage read +0.089 ns. The cause was found
-  with probe sessions on the P16 layout. Once the tree is built, the SDC
-  counts each port budget from the register nearest the mean clock arrival
-  and picks it when it is read, and the flow's stages from the clock tree
-  on read the SDC before their parasitics. The ECO's register was a lane 3
-  tap register, picked on unextracted latencies. The same session with the
-  parasitics read first picked the register that sign-off picks and read
-  +0.036 ns. The fix is to read the SDC after the parasitics in every stage
-  from the clock tree on. It changes both layouts from the clock tree
-  stage, so it waits for its own runs of both levels. At two lanes the
-  ECO's figure and sign-off's agree (+0.101 ns).
+- Release 1.2 is not made. Both levels are signed off at 2075ed5 with the
+  release bars, but neither was built from a clean clone of 2075ed5: the
+  builds started at 7464198 and were continued after the ECO's slew step and
+  the new record. A clean-clone run of both levels at the final commit is
+  the next step. Builds at a fixed thread count give the same files, so it
+  should reproduce P20.
+- The flow's SPEF names each SRAM clock buffer and its output net alike
+  (and the clk_cfg split buffer), so OpenSTA drops pins of those nets when
+  the flow reads its own SPEF (STA-1652). The flow then reads 7 ps more
+  slow hold at an SRAM input than sign-off at two lanes (run record P20).
+  Nets of their own names fix it, and change both layouts from the tree
+  on, so the fix goes with the next build of both levels.
+- The spare flip-flops hang on the clock tree, which added 153 clock buffers
+  at two lanes (19 of them leaf buffers for a spare alone) and raised the
+  clk_core network from 17.0 to 20.2 mW at typical. Tied clocks would save
+  most of that at the cost of a clock connection in each change.
+- The two-lane solver stage spread is 1.477 ns against the limit of 1.5 ns
+  (1.132 ns in P19). The tap rounding stage has the least slack (+0.311 ns).
+- The clock tree builder's own balance of the gated branches is off by
+  0.1 to 0.2 ns, and leaves 200 to 490 um from their branch buffer across
+  a macro are the latest sinks. A balance by the timer was tried and left
+  out (run record P20).
+- CI took 1,326 s with the machine shared, over the aim of 1,200 s. It was
+  not timed alone in this round.
+- With `--release` the command left out the kit's extra DRC rules. They were
+  last run on release 1.1's layouts (P14, P16), not on P20's.
 - The timing models carry one late clock-to-output table an arc. OpenSTA's
   model writer has no option for an early one, so the integration notes keep
   their statement on output hold.
@@ -148,16 +141,7 @@ Open:
   both levels: `user_chip` never reset, `words_left` not counting down, the
   solver clock gate's test enable stuck at 0, and the core-ready
   synchronizer's first stage stuck at 1; at L = 2 also `sample_last` stuck
-  at 1 (not drawn at L = 4). Reasons in the run record of the own checks and
-  below.
-- The L = 4 workload now takes all four users through a user frame end, as
-  the L = 2 workload does. The users share offset 37, so the run lasts a
-  frame, D and 400 chips (42,537), and all four lanes deliver in the same
-  FIR frame in 38,800 of its 42,601 chip periods (91.1 %). The bench fails
-  the workload below the specification's 85 %. The four-lane power and IR
-  figures above were taken from the release 1.1 workload, in which all four
-  lanes delivered together in 45.5 % of the run, and are recomputed by the
-  next sign-off run of that level.
+  at 1 (not drawn at L = 4). Reasons in the run record of the own checks.
 - `FLAGS.MISSED` is reached at neither level. From the RTL, a swap misses
   only when its tap set is not written D chips after its slot start, and
   the solver and the request queue finish far sooner at the specified chip
@@ -186,11 +170,12 @@ four-state reset simulation, the floorplan and scan check, the solver's
 per-stage slack table on the sign-off's maximum-RC SPEF (spread at most
 1.5 ns) and utilization at the start and at the end, and holds the timing
 models and the LEF to the sign-off run (view check), and writes the clock-tree
-report. It fails unless every one of them passes. `SIGNOFF_FLAGS=--release`
+report and the ECO's timing by mode. It fails unless every one of them
+passes. `SIGNOFF_FLAGS=--release`
 (or `--record`) is passed to the full `signoff run`. Other targets, each with
 `LEVEL=`: `make gds`, `make eco`, `make handoff`, `make view-check`,
 `make solver-slack`, `make scan-check`, `make reset-check`,
-`make clock-report`, `make utilization`, `make final-image`.
+`make clock-report`, `make eco-modes`, `make utilization`, `make final-image`.
 `LANE_BLOCK=1` builds the four-lane level with the lane block of run P13.
 
 ## Hand-off views
