@@ -345,9 +345,10 @@ lanes delivered together in 45.5 % of the run) and an IR drop of 0.101 %
 (VDD, 1.21 mV) and 0.099 % (VSS). Coverage and mutant scores are those of
 release 1.1 at both levels (L = 4: lines 99.3 %, branches 98.5 %, 27 of 30
 and 19 of 20; L = 2: 99.3 %, 98.1 %, 27 of 30 and 18 of 20), with the same
-survivors. CI with both levels took 1,326 s (``.ci/run`` on a fresh clone
-of 7464198 with an empty HOME, sharing the machine with both release
-builds), against the aim of 1,200 s.
+survivors. CI with both levels took 993 s (``.ci/run`` on a fresh clone
+of f94ee1c with an empty HOME, the machine otherwise idle), against the aim
+of 1,200 s, and 1,326 s on a fresh clone of 7464198 beside both release
+builds.
 
 
 Not checked
@@ -369,5 +370,4 @@ Not checked
   stage of the two-lane level.
 - The clock power per spare flip-flop was not separated from the rest of
   the tree's growth.
-- CI was timed once, with both release builds on the machine.
 

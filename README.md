@@ -77,9 +77,10 @@ Closed in this round (release 1.2 work, run record P20):
   latencies that the stage times (run record P19). `make eco-modes`, run by
   `make signoff`, times the ECO's database per mode and corner and names
   the port reference registers. The ECO's setup and hold agree with the
-  sign-off's within 1 ps in every mode and corner at four lanes, and at two
-  lanes but for 7 ps of slow hold, whose cause is under Open. The four-lane fast hold, the thinnest margin
-  of release 1.1 (+0.036 ns), is +0.079 ns.
+  sign-off's within 1 ps in every mode and corner at four lanes, and at
+  two lanes but for 7 ps of slow hold, whose cause is under Open. The
+  four-lane fast hold, the thinnest margin of release 1.1 (+0.036 ns), is
+  +0.079 ns.
 - The four-lane workload takes all four users through a user frame end,
   with all four lanes delivering in 91.1 % of the run, and the bench fails
   the workload below 85 %. The level's power (62.88 mW) and IR drop come
@@ -99,8 +100,9 @@ Closed in this round (release 1.2 work, run record P20):
   capacitance, after two SRAM data inputs of the first four-lane sign-off
   read 0.645 ns against 0.595 ns.
 - The lock's die-area goal for `tamarack_eq_l4` is in, and met.
-- CI with both levels passed in 1,326 s on a fresh clone of 7464198 with an
-  empty HOME, while both release builds ran on the same machine.
+- CI with both levels passed in 993 s (`.ci/run` on a fresh clone of
+  f94ee1c with an empty HOME, the machine otherwise idle), and in 1,326 s on
+  a fresh clone of 7464198 while both release builds ran beside it.
 
 Release 1.1's closed items are in its run record (P18) and the earlier
 records.
@@ -118,18 +120,18 @@ Open:
   slow hold at an SRAM input than sign-off at two lanes (run record P20).
   Nets of their own names fix it, and change both layouts from the tree
   on, so the fix goes with the next build of both levels.
-- The spare flip-flops hang on the clock tree, which added 153 clock buffers
-  at two lanes (19 of them leaf buffers for a spare alone) and raised the
-  clk_core network from 17.0 to 20.2 mW at typical. Tied clocks would save
-  most of that at the cost of a clock connection in each change.
+- The two-lane tree grew by 153 buffers (31 trunk-net buffers of the clock
+  fix, 19 leaf buffers that serve a spare flip-flop alone, the rest from
+  the builder's new clustering) and the clk_core network from 17.0 to
+  20.2 mW at typical, most of the block's rise from 42.6 to 46.1 mW. Spare
+  flip-flops with tied clocks would save their share, at the cost of a
+  clock connection in each change that uses one.
 - The two-lane solver stage spread is 1.477 ns against the limit of 1.5 ns
   (1.132 ns in P19). The tap rounding stage has the least slack (+0.311 ns).
 - The clock tree builder's own balance of the gated branches is off by
   0.1 to 0.2 ns, and leaves 200 to 490 um from their branch buffer across
   a macro are the latest sinks. A balance by the timer was tried and left
   out (run record P20).
-- CI took 1,326 s with the machine shared, over the aim of 1,200 s. It was
-  not timed alone in this round.
 - With `--release` the command left out the kit's extra DRC rules. They were
   last run on release 1.1's layouts (P14, P16), not on P20's.
 - The timing models carry one late clock-to-output table an arc. OpenSTA's
