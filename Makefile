@@ -133,7 +133,7 @@ $(BUILD)/cts.md5: $(BUILD)/6_clone.odb flow/clock_tree.tcl $(BACKEND_COMMON) $(S
 $(BUILD)/7_clock_tree.odb: $(BUILD)/cts.md5
 	$(call run,$(OPENROAD) -no_init -exit flow/clock_tree.tcl,$(LOGS)/7_clock_tree.log)
 
-$(BUILD)/groute.md5: $(BUILD)/7_clock_tree.odb flow/global_route.tcl $(BACKEND_COMMON) $(SDC_FILES) FORCE
+$(BUILD)/groute.md5: $(BUILD)/7_clock_tree.odb flow/global_route.tcl flow/macro_obstructions.tcl $(BACKEND_COMMON) $(SDC_FILES) FORCE
 	$(stamp)
 $(BUILD)/8_global_route.odb: $(BUILD)/groute.md5
 	$(call run,$(OPENROAD) -no_init -exit flow/global_route.tcl,$(LOGS)/8_global_route.log)
@@ -157,7 +157,7 @@ $(BUILD)/10_route_repair.odb: $(BUILD)/repair_2.md5
 	REPAIR_INPUT=10_route_repair_1 REPAIR_OUTPUT=10_route_repair \
 	  $(call run,$(OPENROAD) -no_init -exit flow/route_repair.tcl,$(LOGS)/10_route_repair.log)
 
-$(BUILD)/fill.md5: $(BUILD)/10_route_repair.odb flow/fill.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/fill.md5: $(BUILD)/10_route_repair.odb flow/fill.tcl flow/macro_obstructions.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/11_fill.odb: $(BUILD)/fill.md5
 	$(call run,$(OPENROAD) -no_init -exit flow/fill.tcl,$(LOGS)/11_fill.log)
@@ -165,7 +165,7 @@ $(BUILD)/11_fill.odb: $(BUILD)/fill.md5
 # SIGN-OFF ECO
 # Timing is repaired against the sign-off's RC corners on the filled layout,
 # which the final views then take.
-$(BUILD)/eco.md5: $(BUILD)/11_fill.odb flow/eco.tcl flow/reroute.tcl flow/scale_spef.py $(BACKEND_COMMON) $(SDC_FILES) FORCE
+$(BUILD)/eco.md5: $(BUILD)/11_fill.odb flow/eco.tcl flow/reroute.tcl flow/macro_obstructions.tcl flow/scale_spef.py $(BACKEND_COMMON) $(SDC_FILES) FORCE
 	$(stamp)
 $(BUILD)/12_eco.odb: $(BUILD)/eco.md5
 	$(call run,$(OPENROAD) -no_init -exit flow/eco.tcl,$(LOGS)/12_eco.log)

@@ -2,6 +2,7 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/stage_report.tcl
 source [file dirname [info script]]/reroute.tcl
+source [file dirname [info script]]/macro_obstructions.tcl
 set_thread_count 8
 
 read_db $result_dir/11_fill.odb
@@ -31,6 +32,7 @@ set before_slack [list [worst_slack -max -corner slow] [worst_slack -min -corner
 # nets whose pins changed or moved are routed again.
 set block [ord::get_db_block]
 remove_fillers
+add_macro_obstructions $block
 set before [net_pins $block]
 global_route -start_incremental
 
@@ -113,6 +115,7 @@ detailed_placement
 set rerouted [unroute_changed $block $before]
 global_route -end_incremental
 lassign [route_again 12_eco $rerouted] markers antenna_nets
+remove_macro_obstructions $block
 
 # FILL
 filler_placement $fill_cells

@@ -1,27 +1,14 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/macro_obstructions.tcl
 set_thread_count 8
 
 read_db $result_dir/10_route_repair.odb
 
-# MACRO BLOCKAGES
-# The routing obstructions that global routing put over the SRAMs go now
-# that routing is complete.
+# MACRO OBSTRUCTIONS
+# Routing is complete, so the obstructions over the SRAMs go.
 set block [ord::get_db_block]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
-}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  foreach macro_box $macro_boxes {
-    if {[$box xMin] >= [$macro_box xMin] && [$box xMax] <= [$macro_box xMax] &&
-        [$box yMin] >= [$macro_box yMin] && [$box yMax] <= [$macro_box yMax]} {
-      odb::dbObstruction_destroy $obstruction
-      break
-    }
-  }
-}
+remove_macro_obstructions $block
 
 # FILL
 # Plain fill cells only, because the kit's decap cells break Metal1 spacing

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/stage_report.tcl
+source [file dirname [info script]]/macro_obstructions.tcl
 set_thread_count 8
 
 read_db $result_dir/7_clock_tree.odb
@@ -18,36 +19,8 @@ dict for {layer adjustment} $routing_adjustments {
 }
 
 # MACROS
-# Signals cross an SRAM on TopMetal1 alone. With only its abstract to go by,
-# the detailed router ran about 100 nets that cross the tap store down to
-# Metal4 and Metal5 inside it, and left 90 to 140 shorts and spacing markers
-# there. Blocking every layer instead sent nets between the two sides of the
-# tap store round its west end, up to 0.22 pF, which the placement estimates
-# of the repair steps do not see. So Metal2 to Metal4 are blocked over every
-# SRAM apart from a strip along the pin edge, and Metal5 over the whole SRAM,
-# for both routers until the last routing stage has finished.
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
-set strip [expr {round($macro_pin_strip * $dbu)}]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set y1 [$box yMin]
-  set y2 [$box yMax]
-  lassign [[$inst findITerm A_CLK] getAvgXY] -> pin_x pin_y
-  if {$pin_y - $y1 < $y2 - $pin_y} {
-    incr y1 $strip
-  } else {
-    incr y2 -$strip
-  }
-  foreach layer $macro_blocked_layers {
-    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $y1 [$box xMax] $y2
-  }
-  foreach layer $macro_covered_layers {
-    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }
-}
+add_macro_obstructions $block
 
 # GLOBAL ROUTE
 # The total overflow is read from the router's own report. On overflow the

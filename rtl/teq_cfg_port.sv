@@ -32,8 +32,8 @@ module teq_cfg_port (
     .data_out(done_synced)
   );
 
-  // The raw core reset pin clears this chain, so the acknowledge drops at
-  // once and stays low until the core has left reset.
+  // The raw core reset pin clears this chain, so the acknowledge falls at
+  // the next clk_cfg edge and stays low until the core has left reset.
   teq_sync u_core_ready_sync (
     .clk     (clk),
     .rst_n   (core_rst_n),
@@ -43,7 +43,7 @@ module teq_cfg_port (
 
   // HANDSHAKE
   logic port_ready;                     // low during a cfg reset and one cycle after
-  logic complete;                       // registered acknowledge
+  logic complete;                       // the acknowledge flip-flop
   logic ack_seen;                       // the host has sampled the acknowledge
   logic start;
   logic finish;
@@ -60,9 +60,9 @@ module teq_cfg_port (
   end
 
   // The request to the core ends once the host has sampled the acknowledge,
-  // so a later core reset cannot repeat the access. A core reset before that
-  // withdraws the acknowledge, and the core performs the access again after
-  // its reset. A host that drops cfg_req early ends the request at its finish.
+  // so a later core reset cannot repeat the access. A core reset before the
+  // acknowledge rises makes the core perform the access again after its
+  // reset. A host that drops cfg_req early ends the request at its finish.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_level <= 1'b0;
@@ -86,7 +86,7 @@ module teq_cfg_port (
       end else if (finish) begin
         complete <= 1'b1;
       end
-      if (cfg_ack) begin
+      if (complete) begin
         ack_seen <= 1'b1;
       end
     end
@@ -103,8 +103,11 @@ module teq_cfg_port (
     end
   end
 
+  // The pin comes straight from the flip-flop that ack_seen samples, so the
+  // host and the port always see the same acknowledge, even when a core
+  // reset falls in the middle of a clk_cfg cycle.
   assign cfg_rdata = read_data;
-  assign cfg_ack = complete & core_ready;
+  assign cfg_ack = complete;
 
   // PAYLOAD
   // No reset, so that a reset of this side never changes an access that the

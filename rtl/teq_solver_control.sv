@@ -217,6 +217,23 @@ module teq_solver_control
   assign write_address1 = load ? {!load_swap, load_word} : access_write_address1;
 
   // TAP WRITES AND COMPLETION
+  // A solve ends with its twelfth tap write, whichever cycle that falls in,
+  // and solve_cycles takes the cycle number of that write.
+  logic [3:0] taps_written;
+  logic       last_tap;
+
+  assign last_tap = window_write && taps_written == 4'(TAPS - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taps_written <= 4'd0;
+    end else if (start) begin
+      taps_written <= 4'd0;
+    end else if (window_write) begin
+      taps_written <= taps_written + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_write <= 1'b0;
@@ -226,8 +243,8 @@ module teq_solver_control
     end else begin
       tap_write <= window_write;
       tap_write_address <= {solve_user, solve_bank, window_tap};
-      solve_done <= window_write && cycle_next == 9'(SOLVER_LATENCY);
-      if (window_write && cycle_next == 9'(SOLVER_LATENCY)) begin
+      solve_done <= last_tap;
+      if (last_tap) begin
         solve_cycles <= cycle_next;
       end
     end
