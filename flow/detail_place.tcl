@@ -3,6 +3,20 @@ source [file dirname [info script]]/settings.tcl
 
 read_db $result_dir/5_global_place.odb
 
+# HOLD STRIPS
+# The legalizer takes every placement blockage that is not soft as a hard
+# one, whatever its density. It emptied the hold strips in front of the
+# SRAM pins, so the capture registers left their pins, and at four lanes it
+# moved 134 of bank 3's tie cells across the tap store, up to 250 um from
+# their pins, where their nets overflowed global routing. The strips have
+# served global placement, so they turn soft here and keep their density
+# for the floorplan check.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    $blockage setSoft
+  }
+}
+
 # SPARE CELLS
 source [file dirname [info script]]/spare_cells.tcl
 
