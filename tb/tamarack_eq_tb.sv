@@ -16,6 +16,8 @@ module tamarack_eq_tb;
   localparam logic [7:0] OP_SWEEP = 8'h0c;
   localparam logic [7:0] OP_LATENCY = 8'h0d;
   localparam logic [7:0] OP_END = 8'h0e;
+  localparam logic [7:0] OP_SOLVES = 8'h0f;
+  localparam logic [7:0] OP_CAPTURE_RESET = 8'h10;
 
   // Flags of a script line
   localparam int FLAG_NO_DEADLINE = 0;   // write need not finish before the next chip
@@ -108,9 +110,10 @@ module tamarack_eq_tb;
   // ERRORS
   // Each check below was seen to fail once, on a corrupted copy of a vector
   // file or on an RTL copy with a fault put in, except these: an acknowledge
-  // stuck high, and in the transfer sweep a wrong read value, a write never
+  // stuck high, in the transfer sweep a wrong read value, a write never
   // acknowledged, an acknowledged write lost under a cfg reset and a write
-  // kept through both resets.
+  // kept through both resets, and in the taken acknowledge test an enable
+  // write never acknowledged or taken at another edge.
   int error_count = 0;
   bit finished = 1'b0;
 
@@ -162,6 +165,16 @@ module tamarack_eq_tb;
   int     latency_register = -1;
   int     lanes_read = -1;
   longint watchdog_us = 0;
+
+  // SOLVE_CYCLES of every solve read, keyed by segment, user and the
+  // solve's place among that user's solves in the segment. The script
+  // declares how many solves each user has in each segment.
+  localparam int MAX_SOLVES = 64;
+  int     solve_value [int];
+  int     solve_slot [int];
+  int     solves_declared [int];
+  bit     solves_listed = 1'b0;
+  int     last_solve [MAX_USERS];
 
   // VECTORS
   // Chip word: valid, slot flag, data
@@ -359,6 +372,7 @@ module tamarack_eq_tb;
       segment_matched[user] = 0;
       window_outputs[user] = 0;
       solve_users[user] = 1'b0;
+      last_solve[user] = -1;
     end
   end
 
@@ -576,11 +590,41 @@ module tamarack_eq_tb;
   // HANDSHAKE MONITOR
   string activity = "start";
 
-  // Either reset clears the acknowledge at once, and resets never fall on a
-  // clock edge here, so cfg_ack must read low at every edge inside a reset.
-  always @(posedge clk_cfg or posedge clk_core) begin
-    if (outputs_armed && (!rst_core_n || !rst_cfg_n) && cfg_ack) begin
-      fail($sformatf("cfg_ack high during a reset (%s)", activity));
+  // A cfg reset clears the acknowledge at once. A core reset clears it at the
+  // first clk_cfg edge inside the reset, and an acknowledge still high there
+  // counts as taken. Each flag is set 0.1 ns after its event, clear of the
+  // race with the flip-flop, and resets never fall within 0.5 ns of an edge.
+  bit  cfg_reset_cleared = 1'b0;
+  bit  core_reset_cleared = 1'b0;
+  real core_reset_edge_ns = -1.0;        // first clk_cfg edge of the last core reset
+
+  always @(negedge rst_cfg_n) begin
+    #0.1;
+    cfg_reset_cleared = !rst_cfg_n;
+  end
+
+  always @(posedge rst_cfg_n) begin
+    cfg_reset_cleared = 1'b0;
+  end
+
+  always @(posedge clk_cfg) begin
+    if (!rst_core_n && !core_reset_cleared) begin
+      core_reset_edge_ns = $realtime;
+      #0.1;
+      core_reset_cleared = !rst_core_n;
+    end
+  end
+
+  always @(posedge rst_core_n) begin
+    core_reset_cleared = 1'b0;
+  end
+
+  always @(cfg_ack or cfg_reset_cleared or core_reset_cleared) begin
+    if (outputs_armed && cfg_ack && cfg_reset_cleared) begin
+      fail($sformatf("cfg_ack high during a cfg reset (%s)", activity));
+    end
+    if (outputs_armed && cfg_ack && core_reset_cleared) begin
+      fail($sformatf("cfg_ack high after the first clk_cfg edge of a core reset (%s)", activity));
     end
   end
 
@@ -600,17 +644,21 @@ module tamarack_eq_tb;
   bit  host_abandoned = 1'b0;
   real ack_seen_ns = 0.0;
 
-  // The host samples cfg_ack and cfg_rdata 0.25 ns before each clk_cfg edge,
-  // which is the value a flip-flop takes at that edge. Read at the edge itself
-  // they may already show the edge's own update, and a reset edge is never
-  // closer than 0.5 ns to a clock edge.
+  // The host samples cfg_ack and cfg_rdata host_input_ns before each clk_cfg
+  // edge, which is the value its flip-flop takes at that edge through an input
+  // path of that delay. Read at the edge itself they may already show the
+  // edge's own update, and a reset edge is never closer than 0.5 ns to a clock
+  // edge, so 0.25 ns stands for a host with no input delay.
+  localparam real HOST_INPUT_NS = 0.25;
+
   logic        host_ack = 1'b0;
   logic [31:0] host_rdata = '0;
+  real         host_input_ns = HOST_INPUT_NS;
 
   initial begin
     @(posedge clk_cfg);
     forever begin
-      #(CFG_PERIOD_NS - 0.25);
+      #(CFG_PERIOD_NS - host_input_ns);
       host_ack = cfg_ack;
       host_rdata = cfg_rdata;
       @(posedge clk_cfg);
@@ -863,10 +911,11 @@ module tamarack_eq_tb;
     wait (pulse_done);
     repeat (8) @(posedge clk_cfg);
 
-    // Target register. Under a core reset an access acknowledged before the
-    // reset is lost with it, and one acknowledged after it is performed on
-    // the reset state. With both resets an unacknowledged access is dropped.
-    early = acked && ack_seen_ns < pulse_start_ns;
+    // Target register. Under a core reset an access whose acknowledge the host
+    // took up to the first clk_cfg edge of the reset is lost with it, and one
+    // acknowledged later is performed on the reset state. With both resets an
+    // unacknowledged access is dropped.
+    early = acked && (ack_seen_ns < pulse_start_ns || (core && ack_seen_ns <= core_reset_edge_ns));
     read_register(address, value);
     if (read_access) begin
       if (value != (core ? 32'h0 : previous)) begin
@@ -918,6 +967,73 @@ module tamarack_eq_tb;
     for (int point = 0; point < count; point++) begin
       sweep_case(read_access, core, cfg, first_ps + point * step_ps);
     end
+  endtask
+
+  // TAKEN ACKNOWLEDGE UNDER A CORE RESET
+  // The host's input path takes cfg_ack capture_ps before its clk_cfg edge,
+  // within the register port's 10 ns budget. A minimum-length core reset is
+  // asserted lead_ps before the edge that follows the rise of the acknowledge
+  // of an enable write to user 1, after the host has captured the acknowledge.
+  // The host takes it at that edge, so the write counts as done and must not
+  // be performed again after the reset. The access runs in a process of its
+  // own, so its results are static.
+  bit          capture_acked = 1'b0;
+  bit          capture_done = 1'b0;
+  logic [31:0] capture_rdata;
+
+  task automatic capture_reset_case(input int capture_ps, input int lead_ps);
+    logic [7:0]  control;
+    real         edge_ns;
+    real         capture_ns;
+    string       label;
+
+    label = $sformatf("core reset %0d ps before the edge of a host capturing %0d ps before it", lead_ps,
+                      capture_ps);
+    activity = label;
+    control = user_address(1, FIELD_CONTROL);
+    write_register(user_address(1, FIELD_CODE), 32'h0013_579b);
+    write_register(user_address(1, FIELD_OFFSET), 32'd100);
+    write_register(user_address(1, FIELD_PILOTS), 32'd4);
+
+    capture_ns = real'(capture_ps) / 1000.0;
+    host_input_ns = capture_ns;
+    capture_acked = 1'b0;
+    capture_done = 1'b0;
+    @(posedge clk_cfg);
+    fork
+      begin
+        cfg_access(1'b1, user_address(1, FIELD_CONTROL), 32'h1, capture_rdata, capture_acked);
+        capture_done = 1'b1;
+      end
+    join_none
+
+    // The acknowledge rises at a clk_cfg edge, so the host takes it one period later
+    wait (cfg_ack || capture_done);
+    if (!cfg_ack) begin
+      fail($sformatf("%s: the enable write was never acknowledged", label));
+    end else begin
+      edge_ns = $realtime + CFG_PERIOD_NS;
+      pulse_at(1'b1, 1'b0, edge_ns - real'(lead_ps) / 1000.0, min_reset_ns);
+      if (pulse_start_ns <= edge_ns - capture_ns || pulse_start_ns >= edge_ns) begin
+        fail($sformatf("%s: the reset starts at %0.3f ns, not between the capture and the edge at %0.3f ns",
+                       label, pulse_start_ns, edge_ns));
+      end
+    end
+    wait (capture_done);
+    host_input_ns = HOST_INPUT_NS;
+    if (!capture_acked) begin
+      fail($sformatf("%s: the host never took the acknowledge", label));
+    end else if (ack_seen_ns < edge_ns - 0.01 || ack_seen_ns > edge_ns + 0.01) begin
+      fail($sformatf("%s: the host took the acknowledge at %0.3f ns, not at %0.3f ns", label, ack_seen_ns,
+                     edge_ns));
+    end
+    repeat (8) @(posedge clk_cfg);
+
+    // A repeated write would enable user 1 on the reset state
+    expect_register(control, 32'h0, 32'hffff_ffff, label);
+    expect_register(user_address(1, FIELD_CODE), 32'h0, 32'hffff_ffff, label);
+    expect_register(user_address(1, FIELD_OFFSET), 32'h0, 32'hffff_ffff, label);
+    expect_register(user_address(1, FIELD_PILOTS), 32'd8, 32'hffff_ffff, label);
   endtask
 
   // SCRIPT
@@ -972,6 +1088,7 @@ module tamarack_eq_tb;
         if (address >= 8'h10 && int'(address[7:4]) <= MAX_USERS) begin
           solve_users[int'(address[7:4]) - 1] = 1'b1;
         end
+        record_solve(address, int'(data[15:8]), int'(data[7:0]), int'(aux), value, label);
         if (value == '0) begin
           fail($sformatf("%s: SOLVE_CYCLES at %02h reads 0 after an estimate", label, address));
         end else if (solve_reference < 0) begin
@@ -979,6 +1096,15 @@ module tamarack_eq_tb;
         end else if (int'(value) != solve_reference) begin
           fail($sformatf("%s: SOLVE_CYCLES at %02h reads %0d, earlier reads gave %0d", label,
                          address, value, solve_reference));
+        end
+      end
+      OP_SOLVES: begin
+        solves_listed = 1'b1;
+        if (int'(address) >= MAX_USERS || int'(aux) > MAX_SOLVES) begin
+          fail($sformatf("%s: %0d solves of user %0d in segment %0d are beyond the bench's tables", label,
+                         aux, address, data));
+        end else begin
+          solves_declared[int'(data) * MAX_USERS + int'(address)] = int'(aux);
         end
       end
       OP_LATENCY: begin
@@ -1031,6 +1157,9 @@ module tamarack_eq_tb;
         sweep(address[SWEEP_READ], address[RESET_CORE], address[RESET_CFG], int'(data),
               int'(aux[15:0]), int'(aux[31:16]));
       end
+      OP_CAPTURE_RESET: begin
+        capture_reset_case(int'(data), int'(aux));
+      end
       OP_END: begin
         end_of_run();
       end
@@ -1039,6 +1168,70 @@ module tamarack_eq_tb;
       end
     endcase
   endtask
+
+  function automatic int solve_key(input int part, input int user, input int order);
+    return (part * MAX_USERS + user) * MAX_SOLVES + order;
+  endfunction
+
+  // Files a SOLVE_CYCLES reading under its segment, user and solve
+  function automatic void record_solve(input logic [7:0] address, input int part, input int order,
+                                       input int slot, input logic [31:0] value, input string label);
+    int user;
+    int key;
+    user = int'(address[7:4]) - 1;
+    if (address < 8'h10 || address[3:0] != 4'd5 || user >= MAX_USERS) begin
+      fail($sformatf("%s: %02h is no SOLVE_CYCLES address", label, address));
+    end else if (part != segment || order >= MAX_SOLVES) begin
+      fail($sformatf("%s: reading of solve %0d in segment %0d, but the block is in segment %0d", label,
+                     order, part, segment));
+    end else begin
+      key = solve_key(part, user, order);
+      if (key < last_solve[user]) begin
+        fail($sformatf("%s: user %0d solve %0d of segment %0d read after a later solve", label, user,
+                       order, part));
+      end
+      last_solve[user] = key;
+      solve_value[key] = int'(value);
+      solve_slot[key] = slot;
+    end
+  endfunction
+
+  // Every declared solve has a reading, and every reading a declared solve
+  function automatic void check_solves();
+    string listing [MAX_USERS];
+    int    part;
+    int    user;
+    int    order;
+    int    declared;
+    if (!solves_listed) begin
+      fail("the script declares no solves");
+      return;
+    end
+    foreach (solves_declared[group]) begin
+      for (order = 0; order < solves_declared[group]; order++) begin
+        if (!solve_value.exists(solve_key(group / MAX_USERS, group % MAX_USERS, order))) begin
+          fail($sformatf("user %0d solve %0d of segment %0d has no SOLVE_CYCLES reading", group % MAX_USERS,
+                         order, group / MAX_USERS));
+        end
+      end
+    end
+    foreach (solve_value[key]) begin
+      part = key / (MAX_USERS * MAX_SOLVES);
+      user = (key / MAX_SOLVES) % MAX_USERS;
+      order = key % MAX_SOLVES;
+      declared = solves_declared.exists(key / MAX_SOLVES) ? solves_declared[key / MAX_SOLVES] : 0;
+      if (order >= declared) begin
+        fail($sformatf("user %0d SOLVE_CYCLES read for solve %0d of segment %0d, which has %0d solves",
+                       user, order, part, declared));
+      end
+      listing[user] = $sformatf("%s %0d.%0d:%0d", listing[user], part, solve_slot[key], solve_value[key]);
+    end
+    foreach (listing[index]) begin
+      if (listing[index] != "") begin
+        $display("user %0d SOLVE_CYCLES by segment.slot:%s", index, listing[index]);
+      end
+    end
+  endfunction
 
   // Waits for the end of the stream and the outputs of the current segment
   task automatic drain(input int chips, input string label);
@@ -1087,6 +1280,7 @@ module tamarack_eq_tb;
     if (lanes_read < 0) begin
       fail("LANES never read in this run");
     end
+    check_solves();
     if (solve_reads == 0) begin
       fail("no SOLVE_CYCLES read in this run");
     end else begin

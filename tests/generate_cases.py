@@ -33,6 +33,8 @@ OP_DRAIN = 0x0B
 OP_SWEEP = 0x0C
 OP_LATENCY = 0x0D
 OP_END = 0x0E
+OP_SOLVES = 0x0F
+OP_CAPTURE_RESET = 0x10
 
 FLAG_NO_DEADLINE = 1
 FLAG_IMMEDIATE = 2
@@ -78,6 +80,15 @@ PRE = -1
 # that user is between its request and its bounded tap write, with margin
 # for a block that is faster or slightly slower than the model's bound.
 ESTIMATE_MARGIN_CHIPS = 24
+
+# A SOLVE_CYCLES read comes this many chips after the bound on its solve's
+# end, which covers arrival jitter and the chip's own write cycle.
+SOLVE_MARGIN_CHIPS = 2
+
+# Lead of the host's cfg_ack capture and of a core reset on the host's
+# clk_cfg edge, in the core reset test of a taken acknowledge
+CAPTURE_LEAD_PS = 8700
+RESET_LEAD_PS = 6600
 
 # FIR-side status bits (BUSY, FIR_ACTIVE, MISSED) change when the FIR
 # reaches a slot, which may trail the chip count by a few chips.
@@ -172,6 +183,9 @@ class Case:
         self.reset_ns = 0.0
         self.notes = []
         self.swapped_users = set()
+        self.solve_chips = {}
+        self.late_solves = []
+        self.drain_chips = 0
 
     # SEGMENTS
     def begin(self, words, marks, writes, immediate=False, checks_before=()):
@@ -183,6 +197,7 @@ class Case:
         """
         self.segment += 1
         self.start = self.chip_count
+        self.solve_chips = {}
         words = np.asarray(words, dtype=np.uint32)
         marks = np.asarray(marks, dtype=bool)
         self.segment_count = len(words)
@@ -258,7 +273,8 @@ class Case:
         expected = self.result.read(address, chip)
         if follows_estimate and register == SOLVE_CYCLES and expected:
             # The model's Ls is a parameter; the bench compares the measured figure itself
-            self.accesses[self.start + chip] = line(OP_SOLVE, self.start + chip, address)
+            index = self.solve_before(user, chip)
+            self.accesses[self.start + chip] = self.solve_line(user, index, self.start + chip)
             return chip
         mask = ALL_BITS
         if address >= block.USER_BASE and register in (CONTROL, FLAGS):
@@ -266,25 +282,87 @@ class Case:
         self.accesses[self.start + chip] = line(OP_READ, self.start + chip, address, expected, mask)
         return chip
 
-    def solve(self, chip, user):
-        """SOLVE_CYCLES read, compared by the bench across users and slots."""
-        while True:
-            chip = self.free_chip(chip)
-            if self.estimate_safe(user, chip):
-                break
-            chip += 1
+    # SOLVES
+    def solve_window(self, user, index):
+        """First and last chip after which SOLVE_CYCLES shows solve index of the user (last None: open).
+
+        Requests are served in order, each within the estimator's bound, and
+        the solve ends Ls cycles after its first estimate. The next solve of
+        the user cannot end before that user's next request.
+        """
+        records = self.result.slots[user]
+        ended = records[index].estimate_cycle + solver_latency()
+        first = -(-ended // CHIP_CYCLES) + SOLVE_MARGIN_CHIPS
+        last = records[index + 1].request_chip - 2 if index + 1 < len(records) else None
+        return first, last
+
+    def earliest_end(self, record):
+        """Cycle before which the solve of record cannot end: correlation alone takes four cycles a chip."""
+        length = SYMBOL_CHIPS * record.estimate.pilots
+        return CHIP_CYCLES * record.request_chip + 4 * (length + 16) + solver_latency()
+
+    def solve_before(self, user, chip):
+        for index in range(len(self.result.slots[user])):
+            first, last = self.solve_window(user, index)
+            if first <= chip and (last is None or chip <= last):
+                return index
+        raise RuntimeError(f"{self.name}: SOLVE_CYCLES of user {user} read after chip {chip} during a solve")
+
+    def solve_line(self, user, index, chip):
+        record = self.result.slots[user][index]
+        return line(OP_SOLVE, chip, user_address(user, SOLVE_CYCLES), (self.segment << 8) | index, record.slot)
+
+    def solve(self, user, index):
+        """SOLVE_CYCLES read after solve index of the user and before the next can end.
+
+        Returns the chip, or None if the segment ends first.
+        """
+        first, last = self.solve_window(user, index)
+        chip = self.free_chip(first)
+        if last is not None and chip > last:
+            raise RuntimeError(f"{self.name}: no free chip for SOLVE_CYCLES of user {user} between chips "
+                               f"{first} and {last}")
         if chip >= self.segment_count - LAST_FREE_CHIPS:
             return None
-        self.accesses[self.start + chip] = line(OP_SOLVE, self.start + chip,
-                                                user_address(user, SOLVE_CYCLES))
+        self.accesses[self.start + chip] = self.solve_line(user, index, self.start + chip)
+        self.solve_chips[(user, index)] = chip
         return chip
 
-    def after_estimates(self):
-        """Reads the estimate registers once after every slot's tap write, and FLAGS after every swap."""
+    def close_solves(self, run_end):
+        """Reads SOLVE_CYCLES after every solve of the closing segment and declares the solves to the bench.
+
+        At the end of the run, reads that the stream no longer reaches
+        follow the drain. Before a core reset, a solve that cannot end before
+        the reset is not counted.
+        """
+        reset_cycle = CHIP_CYCLES * self.segment_count
+        declared = []
         for user in range(LANES):
-            for record in self.result.slots[user]:
-                chip = record.write_cycle // CHIP_CYCLES + ESTIMATE_MARGIN_CHIPS + 1
-                chip = self.solve(chip, user)
+            count = 0
+            for index, record in enumerate(self.result.slots[user]):
+                if (user, index) not in self.solve_chips and self.solve(user, index) is None:
+                    if index + 1 < len(self.result.slots[user]):
+                        raise RuntimeError(f"{self.name}: solve of user {user} after chip {record.request_chip} "
+                                           f"is followed by another before it can be read")
+                    if run_end:
+                        first, _ = self.solve_window(user, index)
+                        self.drain_chips = max(self.drain_chips, first - self.segment_count + 1)
+                        self.late_solves.append(self.solve_line(user, index, PRE))
+                    elif self.earliest_end(record) > reset_cycle:
+                        break
+                    else:
+                        raise RuntimeError(f"{self.name}: solve of user {user} after chip {record.request_chip} "
+                                           f"may end before the core reset but cannot be read before it")
+                count += 1
+            declared.append(line(OP_SOLVES, PRE, user, self.segment, count))
+        return declared
+
+    def after_estimates(self):
+        """Reads SOLVE_CYCLES after every solve, the other estimate registers once after every slot's
+        tap write, and FLAGS after every swap."""
+        for user in range(LANES):
+            for index, record in enumerate(self.result.slots[user]):
+                chip = self.solve(user, index)
                 if chip is None:
                     continue
                 for register in (LATE_POWER, WINDOW_POWER):
@@ -333,7 +411,9 @@ class Case:
         for user in range(LANES):
             delivered = int(np.sum(self.result.outputs[user]["chip"] <= last - LAG - slack_chips))
             self.other(last, OP_MIN_COUNT, user, delivered)
+        declared = self.close_solves(run_end=False)
         self.flush()
+        self.lines.extend(declared)
 
         # Chips at 32 n cycles after the last one, the reset 5 cycles and 1 ns after it
         assert_ns = 5 * PERIOD_NS + 1.0
@@ -352,15 +432,28 @@ class Case:
         self.reset_ns += length_ns
 
     # RUN END
-    def finish(self, drain_chips=64, sweeps=()):
+    def finish(self, drain_chips=64, sweeps=(), capture_resets=()):
+        """Drain, SOLVE_CYCLES reads that the stream did not reach, the sweeps and the end of the run.
+
+        capture_resets are (capture lead, reset lead) in ps for the core
+        reset test of a taken acknowledge.
+        """
+        declared = self.close_solves(run_end=True)
         self.flush()
+        drain_chips = max(drain_chips, self.drain_chips)
         self.lines.append(line(OP_DRAIN, data=drain_chips))
-        if sweeps:
+        self.lines.extend(self.late_solves)
+        self.paused_accesses += len(self.late_solves)
+        self.lines.extend(declared)
+        if sweeps or capture_resets:
             self.lines.append(line(OP_RESET, PRE, RESET_CORE | RESET_CFG, int(MIN_RESET_NS * 1000),
                                    self.chip_count))
-            for which, first_ps, step_ps, count in sweeps:
-                self.lines.append(line(OP_SWEEP, PRE, which, first_ps, (count << 16) | step_ps))
-                self.sweep_cases += count
+        for which, first_ps, step_ps, count in sweeps:
+            self.lines.append(line(OP_SWEEP, PRE, which, first_ps, (count << 16) | step_ps))
+            self.sweep_cases += count
+        for capture_ps, lead_ps in capture_resets:
+            self.lines.append(line(OP_CAPTURE_RESET, PRE, data=capture_ps, aux=lead_ps))
+            self.sweep_cases += 1
         self.lines.append(line(OP_END))
 
         simulated_ns = ((self.chip_count + drain_chips + 16) * CHIP_NS + self.paused_accesses * PAUSED_ACCESS_NS
@@ -770,7 +863,8 @@ def enable_at_reset():
     settings = [(0x123456, 0, 3), (0x3C4B5A, 2559, 4)]
     if LANES > 2:
         settings += [(0x2D1E0F, 1, 8), (0x5A6978, 2558, 5)]
-    count = 4000 + 2600
+    # Long enough to read the second solve of user 3 at four lanes before the core reset
+    count = 4000 + 2700
     users = user_signals(case.rng, settings)
     words, marks = make_signal(users, count, seed=81)
     writes = []
@@ -811,7 +905,8 @@ def enable_at_reset():
     request_chip = SLOT_CHIPS + SYMBOL_CHIPS * pilots + 15
     write_end_cycle = 20 if LANES == 2 else 45
     lead = round((ESTIMATE_CYCLES_NP3 + solver_latency() - write_end_cycle) / CHIP_CYCLES)
-    count = swap_offset + LAG + 48
+    # The writer's second solve ends among the swap reads and is read before the core reset
+    count = swap_offset + LAG + 72
     for number, shift in enumerate((-1, 0, 1)):
         case.core_reset(RESET_CORE, MIN_RESET_NS)
         write_offset = swap_offset + LAG - request_chip - lead + shift
@@ -929,7 +1024,7 @@ def resets():
     for which in (RESET_CORE, RESET_CFG, RESET_CORE | RESET_CFG):
         sweeps.append((which, -11500, 4000, 69))
         sweeps.append((which | SWEEP_READ, -11500, 4000, 69))
-    case.finish(sweeps=sweeps)
+    case.finish(sweeps=sweeps, capture_resets=[(CAPTURE_LEAD_PS, RESET_LEAD_PS)])
     return case
 
 
