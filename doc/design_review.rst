@@ -280,10 +280,27 @@ or while the units were built (U1, U2), and are fixed in the specification.
        acknowledged was performed again after a core reset.
      - medium
      - The request level falls once the host has sampled the acknowledge;
-       a core reset before that withdraws the acknowledge and the access is
+       an access caught by a core reset before the acknowledge rose is
        performed after the reset.
      - bench ``resets`` (transfer sweep with a core reset before and after the
        acknowledge)
+   * - U3
+     - ``cfg_ack`` was the acknowledge flip-flop gated by the core-ready
+       level, so it fell at once on a core reset, while the port sampled the
+       pin through its own short path. A host whose flip-flop takes the pin
+       8.7 ns before its clk_cfg edge, with the core reset 6.6 ns before that
+       edge, took the acknowledge of a CONTROL write that sets ENABLE; the
+       port did not, and performed the write again after the reset, so the
+       user came up enabled with reset settings. In the other order the port
+       hung.
+     - high
+     - ``cfg_ack`` is the acknowledge flip-flop itself, and the port samples
+       that flip-flop. A core reset clears it at the next clk_cfg edge, and
+       an acknowledge that is high at that edge counts as taken.
+     - bench ``resets``, both runs (the host takes ``cfg_ack`` 8.7 ns before
+       its clk_cfg edge, a minimum-length core reset falls 6.6 ns before that
+       edge, and CONTROL, CODE, OFFSET and PILOTS of user 1 must read their
+       reset values afterwards; CONTROL read 0x3 on the RTL before the fix)
    * - U2
      - A tap swap takes about 27 cycles per lane, not 14, because a
        requester is granted at most every second cycle.

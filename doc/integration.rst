@@ -29,7 +29,9 @@ Programming a user
    chips (963.5 us) after the first chip of that frame entered.
 3. To stop a user, clear ``CONTROL.ENABLE``. The user stops at its next slot
    boundary. Wait for ``CONTROL.BUSY`` to read 0 before writing new settings to
-   the same index. Until then the FIR is still delivering the old user.
+   the same index. ``BUSY`` falls once the FIR has taken the stop. The old
+   user's last chip leaves the east pins at most 5 + (L - 1) floor(24 / L)
+   cycles later.
 
 ``OFFSET`` is the user's frame start in chips from the cell frame start, as
 received at delay 0 of the estimator. Set it so that the user's first
@@ -134,9 +136,14 @@ within 240 um of one. A change is made on the routed database:
   Connect the output to its loads. The spare flip-flop's clock pin is
   already on clk_core, and its ``RESET_B`` can move from its tie-high to the
   core reset net.
+- Put the SRAM routing obstructions back with ``add_macro_obstructions`` of
+  ``flow/macro_obstructions.tcl``, as global routing and the ECO stage do.
+  The final database has none, and without them the router takes Metal2 to
+  Metal5 across the SRAMs.
 - Destroy the wires of every net whose pins changed, route them again with
   incremental global routing and detailed routing, and leave every other
-  wire in place.
+  wire in place. Then remove the obstructions with
+  ``remove_macro_obstructions``.
 - Stream the GDS and sign off the result with a ``[frozen]`` table that
   keeps the base layers, so that the sign-off shows that no cell moved.
 
@@ -280,8 +287,8 @@ Register port
 
 The register port is a four-phase handshake on clk_cfg (interface
 description, Register port). The host drives ``cfg_we``, ``cfg_addr`` and
-``cfg_wdata`` with ``cfg_req`` and holds them until ``cfg_ack`` rises, then
-drops ``cfg_req`` and waits for ``cfg_ack`` to fall. ``cfg_rdata`` is valid
-while ``cfg_ack`` is high. An access takes about four clk_cfg cycles and three
-clk_core cycles. The port's inputs and outputs are timed with 10 ns budgets
-against clk_cfg.
+``cfg_wdata`` in the same clk_cfg cycle as ``cfg_req`` or earlier and holds
+them until ``cfg_ack`` rises, then drops ``cfg_req`` and waits for
+``cfg_ack`` to fall. ``cfg_rdata`` is valid while ``cfg_ack`` is high. The
+interface description bounds the time to the acknowledge. The port's inputs
+and outputs are timed with 10 ns budgets against clk_cfg.

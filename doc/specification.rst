@@ -332,9 +332,10 @@ Tap words
   never addressed. The tap store asserts on every access that the user field
   is below L. The solver writes the
   twelve words at fixed cycles of the solve and has the tap store's port
-  first. After the twelfth word the tap set of that user and bank is marked
-  written, and the user's ``SOLVE_CYCLES`` register takes the measured number
-  of cycles from cycle 0 to the cycle of the last write.
+  first. A solve ends with its twelfth tap write, in whichever cycle it
+  falls. The tap set of that user and bank is then marked written, and the
+  user's ``SOLVE_CYCLES`` register takes the number of that cycle, counted
+  from cycle 0.
 
 Schedule
   Every solve runs the same schedule, counted from cycle 0. Estimate d is
@@ -345,7 +346,7 @@ Schedule
   99 to 130 and writes each weight eight cycles after reading it. The inverse
   transform reads in cycles 139 to 218. Tap j is read in cycle 222 + j and
   written to the tap store in cycle 223 + j, so the last word is written in
-  cycle Ls = 234 and ``SOLVE_CYCLES`` always reads 234. A first estimate that
+  cycle Ls = 234, which ``SOLVE_CYCLES`` then reads. A first estimate that
   arrives while a solve runs is ignored.
 
   Each array is split into two banks by the parity of the index, so that the
@@ -520,13 +521,18 @@ and raises its done level, which returns through a two-flop synchronizer. The
 cfg side captures the read data and raises ``cfg_ack`` when the synchronized
 done level arrives while the core is out of reset.
 
-The request level falls once the host has sampled ``cfg_ack`` (it is still
-high one cycle after the acknowledge rose), not when the host drops
-``cfg_req``. So a core reset after the host has seen the acknowledge cannot
-repeat the access. A core reset before that drops ``cfg_ack`` at once, and the
-core performs the access again after its reset. A host that drops ``cfg_req``
-before the acknowledge ends the request once the core has answered. No new
-request starts until the host has dropped ``cfg_req``.
+``cfg_ack`` is the output of a clk_cfg flip-flop, and the request level
+falls once that flip-flop has been high at a clk_cfg edge, which is when the
+host samples it, not when the host drops ``cfg_req``. The host and the port
+therefore always agree on whether the acknowledge was taken, so a core reset
+after the host has seen the acknowledge cannot repeat the access. A core reset
+clears the acknowledge flip-flop at the first clk_cfg edge after
+``rst_core_n`` falls, so ``cfg_ack`` falls within one clk_cfg cycle of the
+reset. An acknowledge that is high at that edge counts as taken. If the reset
+comes before the acknowledge rises, the core performs the access again after
+its reset. A host that drops ``cfg_req`` before the acknowledge ends the
+request once the core has answered. No new request starts until the host has
+dropped ``cfg_req``.
 
 Floorplan
 ---------
@@ -587,6 +593,8 @@ Each macro has a hard keep-out of 10 um on its exposed sides and 4 um in front
 of its pin edge. Beyond that, a strip 30 um deep along the pin edge is held at
 50 % cell density, so that the capture flip-flops sit at the pins and the two
 hold delay cells that every driven macro input needs still find room. The
+density holds in global placement, and the strip is soft from detailed
+placement on, because the legalizer would otherwise empty it. The
 flip-flops fed straight from a macro output are placed in the two rows in
 front of its pins. Signals route on Metal2 to TopMetal1.
 
@@ -676,9 +684,10 @@ data capture. The core keeps every register. A request that the core had
 already seen is performed in full with the payload, which a cfg reset does not
 clear. One it had not seen is not performed.
 
-``cfg_ack`` never rises during either reset: it is gated by the core-ready
-level, a two-flop chain in the clk_cfg domain that ``rst_core_n`` clears
-asynchronously.
+``cfg_ack`` never rises during either reset. The acknowledge flip-flop is
+set only while the core-ready level is high, a two-flop chain in the clk_cfg
+domain that ``rst_core_n`` clears asynchronously. A core reset clears the
+flip-flop at the next clk_cfg edge, and a cfg reset clears it at once.
 
 Full scan uses mux-D scan flip-flops in 8 chains: chains 0 to 6 hold the
 clk_core flip-flops and chain 7 the clk_cfg flip-flops. ``scan_en`` selects
