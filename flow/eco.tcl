@@ -32,7 +32,7 @@ set before_slack [list [worst_slack -max -corner slow] [worst_slack -min -corner
 # nets whose pins changed or moved are routed again.
 set block [ord::get_db_block]
 remove_fillers
-add_macro_obstructions $block
+set obstructions [add_macro_obstructions $block]
 set before [net_pins $block]
 global_route -start_incremental
 
@@ -115,7 +115,7 @@ detailed_placement
 set rerouted [unroute_changed $block $before]
 global_route -end_incremental
 lassign [route_again 12_eco $rerouted] markers antenna_nets
-remove_macro_obstructions $block
+set obstructions_removed [remove_macro_obstructions $block]
 
 # FILL
 filler_placement $fill_cells
@@ -135,4 +135,5 @@ write_stage_report 12_eco "extracted, nominal rules scaled to the sign-off's max
   [format "before the ECO: slow setup WNS %.3f ns, fast hold WNS %.3f ns, slow hold WNS %.3f ns" {*}$before_slack] \
   "capacitance ECO on [llength $cap_lines] nets" {*}$cap_lines \
   "slew ECO on [llength $slew_lines] nets" {*}$slew_lines \
-  "$rerouted nets routed again" "router markers $markers" "antenna nets $antenna_nets"]
+  "$rerouted nets routed again" "router markers $markers" "antenna nets $antenna_nets" \
+  "SRAM routing obstructions $obstructions while routing, $obstructions_removed removed after it"]

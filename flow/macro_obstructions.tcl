@@ -8,9 +8,11 @@
 # SRAM apart from a strip along the pin edge, and Metal5 over the whole SRAM.
 # Every stage that routes holds them: global routing puts them in and fill
 # takes them out, and the ECO stage puts them back for its own routing.
+# Returns the number of obstructions made.
 proc add_macro_obstructions {block} {
   global macro_pin_strip macro_blocked_layers macro_covered_layers
   set tech [ord::get_db_tech]
+  set made 0
   set strip [expr {round($macro_pin_strip * [$block getDbUnitsPerMicron])}]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -25,11 +27,14 @@ proc add_macro_obstructions {block} {
     }
     foreach layer $macro_blocked_layers {
       odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $y1 [$box xMax] $y2
+      incr made
     }
     foreach layer $macro_covered_layers {
       odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      incr made
     }
   }
+  return $made
 }
 
 # Removes every obstruction that lies inside an SRAM and returns the count.
