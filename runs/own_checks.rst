@@ -272,6 +272,24 @@ ECO stage, capacitance report      a violator line without its slack,    ``capac
 The bench's damaged inputs were RTL or script copies in a scratch folder;
 each was run with the sign-off command's bench build.
 
+Checks added with the register port fix
+---------------------------------------
+
+Each was run once at L = 2 with the sign-off command's bench build, on an
+RTL copy in a scratch folder at 8fb5588.
+
+=================================  ====================================  =====================================
+check                              damaged input                         result
+=================================  ====================================  =====================================
+bench, acknowledge taken under a   register port of 222a12d, whose       ``register 23 reads 00000003,``
+core reset                         ``cfg_ack`` fell at once on a core    ``expected 00000000`` in both resets
+                                   reset                                 runs
+bench, handshake monitor           acknowledge flip-flop not cleared by  ``cfg_ack high after the first``
+                                   a core reset                          ``clk_cfg edge of a core reset``
+bench, solve cycles                a solve ending at its eleventh tap    ``SOLVER_LATENCY reads 234 but``
+                                   write                                 ``SOLVE_CYCLES reads 233`` in every run
+=================================  ====================================  =====================================
+
 The utilization recipe that these replace printed the figures with ``grep``,
 and an earlier record found that it returned status 0 without the cell area
 line. ``make utilization`` now runs the script.
