@@ -21,19 +21,19 @@ tamarack_eq,wire_length_um,3.30795e+06
 tamarack_eq_l4,bench_eq_lanes,4
 tamarack_eq_l4,bench_eq_mcps,15.3602
 tamarack_eq_l4,bench_solver_latency,234
-tamarack_eq_l4,cell_area_um2,1.41219e+06
+tamarack_eq_l4,cell_area_um2,1.41221e+06
 tamarack_eq_l4,core_area_um2,3.35789e+06
 tamarack_eq_l4,die_area_um2,3.4948e+06
 tamarack_eq_l4,die_aspect,1.39986
 tamarack_eq_l4,eq_mcps_per_lane,3.84005
 tamarack_eq_l4,excepted_endpoints,1056
 tamarack_eq_l4,exceptions,18
-tamarack_eq_l4,hold_slack_ns,0.078833
+tamarack_eq_l4,hold_slack_ns,0.080776
 tamarack_eq_l4,max_delays_ns,8
 tamarack_eq_l4,period_ns,8.138
-tamarack_eq_l4,power_mw,62.8818
-tamarack_eq_l4,setup_slack_ns,0.147158
+tamarack_eq_l4,power_mw,62.8494
+tamarack_eq_l4,setup_slack_ns,0.421506
 tamarack_eq_l4,solver_latency_spread,0
 tamarack_eq_l4,synth_cells,137292
 tamarack_eq_l4,timed_endpoints,47626
-tamarack_eq_l4,wire_length_um,3.98343e+06
+tamarack_eq_l4,wire_length_um,3.9361e+06
