@@ -165,10 +165,11 @@ $(BUILD)/11_fill.odb: $(BUILD)/fill.md5
 # SIGN-OFF ECO
 # Timing is repaired against the sign-off's RC corners on the filled layout,
 # which the final views then take.
-$(BUILD)/eco.md5: $(BUILD)/11_fill.odb flow/eco.tcl flow/reroute.tcl flow/macro_obstructions.tcl flow/scale_spef.py $(BACKEND_COMMON) $(SDC_FILES) FORCE
+$(BUILD)/eco.md5: $(BUILD)/11_fill.odb flow/eco.tcl flow/reroute.tcl flow/macro_obstructions.tcl flow/scale_spef.py \
+  $(BUILD)/register_aliases.txt $(BACKEND_COMMON) $(SDC_FILES) FORCE
 	$(stamp)
 $(BUILD)/12_eco.odb: $(BUILD)/eco.md5
-	$(call run,$(OPENROAD) -no_init -exit flow/eco.tcl,$(LOGS)/12_eco.log)
+	ALIAS_FILE=$(BUILD)/register_aliases.txt $(call run,$(OPENROAD) -no_init -exit flow/eco.tcl,$(LOGS)/12_eco.log)
 
 # FINAL VIEWS
 # The database, DEF, netlist and SPEF come from one session. The GDS merges

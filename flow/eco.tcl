@@ -107,8 +107,61 @@ foreach net $slew_nets {
   }
 }
 
-# SETUP AND HOLD
+# SOLVER STAGE BALANCE
+# Every solver stage must end within 1.5 ns of slack of the others. At two
+# lanes the first P21 layout had butterfly 1's twiddle product at 2.155 ns,
+# 0.67 ns above the same stage of butterfly 0, and the squares at 0.385 ns.
+# The registers of every stage that lies more than solver_balance below the
+# best stage get that much more setup uncertainty for one repair round, so
+# that the repair lifts them to the floor, and then the SDC's value again.
+# The stages come from the register alias list, as in the solver table.
 set eco_margin 0.1                    ;# ns, setup and hold against the sign-off corners
+set stage_of {}
+set listing [open $::env(ALIAS_FILE)]
+while {[gets $listing line] >= 0} {
+  set aliases [lassign $line cell]
+  foreach alias $aliases {
+    if {[regexp {^(u_solver.*?)\.stage([0-9]+)_} $alias -> unit index]} {
+      dict set stage_of $cell [list $unit $index]
+      break
+    }
+  }
+}
+close $listing
+proc stage_slacks {} {
+  set worst {}
+  dict for {cell key} $::stage_of {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $cell]/D]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF"} continue
+    if {![dict exists $worst $key] || $slack < [dict get $worst $key]} { dict set worst $key $slack }
+  }
+  return $worst
+}
+set stage_slack [stage_slacks]
+if {[dict size $stage_slack] == 0} { error "no solver stage register found from $::env(ALIAS_FILE)" }
+set floor [expr {[tcl::mathfunc::max {*}[dict values $stage_slack]] - $solver_balance}]
+set low_clocks {}
+dict for {cell key} $stage_of {
+  if {[dict exists $stage_slack $key] && [dict get $stage_slack $key] < $floor} {
+    lappend low_clocks [get_pins [string map {[ \\[ ] \\]} $cell]/CLK]
+  }
+}
+set balance_line [format "solver stages %.3f to %.3f ns, floor %.3f ns" \
+  [tcl::mathfunc::min {*}[dict values $stage_slack]] [tcl::mathfunc::max {*}[dict values $stage_slack]] $floor]
+if {[llength $low_clocks]} {
+  set_clock_uncertainty -setup [expr {$core_setup_uncertainty + $floor - $eco_margin}] $low_clocks
+  repair_timing -setup -setup_margin $eco_margin -skip_gate_cloning -skip_buffer_removal -verbose
+  unset_clock_uncertainty -setup $low_clocks
+  set stage_slack [stage_slacks]
+  append balance_line [format ", %d registers repaired, now %.3f to %.3f ns" [llength $low_clocks] \
+    [tcl::mathfunc::min {*}[dict values $stage_slack]] [tcl::mathfunc::max {*}[dict values $stage_slack]]]
+} else {
+  append balance_line ", no stage below it"
+}
+
+# SETUP AND HOLD
 repair_timing -setup -setup_margin $eco_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $eco_margin -verbose
 detailed_placement
@@ -136,4 +189,5 @@ write_stage_report 12_eco "extracted, nominal rules scaled to the sign-off's max
   "capacitance ECO on [llength $cap_lines] nets" {*}$cap_lines \
   "slew ECO on [llength $slew_lines] nets" {*}$slew_lines \
   "$rerouted nets routed again" "router markers $markers" "antenna nets $antenna_nets" \
-  "SRAM routing obstructions $obstructions while routing, $obstructions_removed removed after it"]
+  "SRAM routing obstructions $obstructions while routing, $obstructions_removed removed after it" \
+  $balance_line]
