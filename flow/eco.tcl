@@ -116,6 +116,8 @@ foreach net $slew_nets {
 # that the repair lifts them to the floor, and then the SDC's value again.
 # The stages come from the register alias list, as in the solver table.
 set eco_margin 0.1                    ;# ns, setup and hold against the sign-off corners
+set solver_balance 1.3                ;# ns, floor below the best stage (limit 1.5 ns)
+set core_setup_uncertainty 0.25       ;# ns, clk_core setup uncertainty of constraints/func.sdc
 set stage_of {}
 set listing [open $::env(ALIAS_FILE)]
 while {[gets $listing line] >= 0} {

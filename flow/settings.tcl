@@ -70,8 +70,6 @@ set cell_slew_limit 2.507             ;# ns, the cells' default at the slow corn
 set eco_slew_margin 20                ;# percent, slew ECO on the extracted layout
 set eco_setup_margin 0.35             ;# ns, nominal RC read 0.27 ns above sign-off
 set eco_buffer sg13g2_buf_8
-set solver_balance 1.3               ;# ns, the ECO's floor below the best solver stage (limit 1.5)
-set core_setup_uncertainty 0.25      ;# ns, clk_core setup uncertainty of constraints/func.sdc
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
