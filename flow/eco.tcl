@@ -152,10 +152,18 @@ dict for {cell key} $stage_of {
 }
 set balance_line [format "solver stages %.3f to %.3f ns, floor %.3f ns" \
   [tcl::mathfunc::min {*}[dict values $stage_slack]] [tcl::mathfunc::max {*}[dict values $stage_slack]] $floor]
+# Buffering from the incremental global routes stopped with RSZ-0074 on
+# nets that the detailed router had completed, so the round times on
+# placement estimates and the extracted parasitics are read again after it.
+# Nets that the round adds keep their estimates until the stage's own
+# extraction.
 if {[llength $low_clocks]} {
+  estimate_parasitics -placement
   set_clock_uncertainty -setup [expr {$core_setup_uncertainty + $floor - $eco_margin}] $low_clocks
   repair_timing -setup -setup_margin $eco_margin -skip_gate_cloning -skip_buffer_removal -verbose
   unset_clock_uncertainty -setup $low_clocks
+  read_spef -corner slow $result_dir/12_eco_max_rc.spef
+  read_spef -corner fast $result_dir/12_eco_min_rc.spef
   set stage_slack [stage_slacks]
   append balance_line [format ", %d registers repaired, now %.3f to %.3f ns" [llength $low_clocks] \
     [tcl::mathfunc::min {*}[dict values $stage_slack]] [tcl::mathfunc::max {*}[dict values $stage_slack]]]
