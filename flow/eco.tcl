@@ -112,7 +112,7 @@ foreach net $slew_nets {
 # lanes the first P21 layout had butterfly 1's twiddle product at 2.155 ns,
 # 0.67 ns above the same stage of butterfly 0, and the squares at 0.385 ns.
 # The registers of every stage that lies more than solver_balance below the
-# best stage get that much more setup uncertainty for one repair round, so
+# best stage get that much more setup uncertainty for one sizing round, so
 # that the repair lifts them to the floor, and then the SDC's value again.
 # The stages come from the register alias list, as in the solver table.
 set eco_margin 0.1                    ;# ns, setup and hold against the sign-off corners
@@ -130,6 +130,8 @@ while {[gets $listing line] >= 0} {
   }
 }
 close $listing
+
+# Worst slack and endpoint of each stage
 proc stage_slacks {} {
   set worst {}
   dict for {cell key} $::stage_of {
@@ -137,39 +139,78 @@ proc stage_slacks {} {
     if {$pin eq ""} continue
     set slack [get_property $pin slack_max]
     if {$slack eq "INF"} continue
-    if {![dict exists $worst $key] || $slack < [dict get $worst $key]} { dict set worst $key $slack }
+    if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+      dict set worst $key [list $slack $pin]
+    }
   }
   return $worst
 }
-set stage_slack [stage_slacks]
-if {[dict size $stage_slack] == 0} { error "no solver stage register found from $::env(ALIAS_FILE)" }
-set floor [expr {[tcl::mathfunc::max {*}[dict values $stage_slack]] - $solver_balance}]
+proc slack_range {stages} {
+  set slacks {}
+  dict for {key entry} $stages { lappend slacks [lindex $entry 0] }
+  list [tcl::mathfunc::min {*}$slacks] [tcl::mathfunc::max {*}$slacks]
+}
+
+set stages [stage_slacks]
+if {[dict size $stages] == 0} { error "no solver stage register found from $::env(ALIAS_FILE)" }
+set floor [expr {[lindex [slack_range $stages] 1] - $solver_balance}]
 set low_clocks {}
 dict for {cell key} $stage_of {
-  if {[dict exists $stage_slack $key] && [dict get $stage_slack $key] < $floor} {
+  if {[dict exists $stages $key] && [lindex [dict get $stages $key] 0] < $floor} {
     lappend low_clocks [get_pins [string map {[ \\[ ] \\]} $cell]/CLK]
   }
 }
-set balance_line [format "solver stages %.3f to %.3f ns, floor %.3f ns" \
-  [tcl::mathfunc::min {*}[dict values $stage_slack]] [tcl::mathfunc::max {*}[dict values $stage_slack]] $floor]
-# Buffering from the incremental global routes stopped with RSZ-0074 on
-# nets that the detailed router had completed, so the round times on
-# placement estimates and the extracted parasitics are read again after it.
-# Nets that the round adds keep their estimates until the stage's own
-# extraction.
+set balance_lines [list [format "solver stages %.3f to %.3f ns, floor %.3f ns, %d registers below it" \
+  {*}[slack_range $stages] $floor [llength $low_clocks]]]
 if {[llength $low_clocks]} {
-  estimate_parasitics -placement
   set_clock_uncertainty -setup [expr {$core_setup_uncertainty + $floor - $eco_margin}] $low_clocks
-  repair_timing -setup -setup_margin $eco_margin -skip_gate_cloning -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $eco_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
   unset_clock_uncertainty -setup $low_clocks
-  read_spef -corner slow $result_dir/12_eco_max_rc.spef
-  read_spef -corner fast $result_dir/12_eco_min_rc.spef
-  set stage_slack [stage_slacks]
-  append balance_line [format ", %d registers repaired, now %.3f to %.3f ns" [llength $low_clocks] \
-    [tcl::mathfunc::min {*}[dict values $stage_slack]] [tcl::mathfunc::max {*}[dict values $stage_slack]]]
-} else {
-  append balance_line ", no stage below it"
+  lappend balance_lines [format "after sizing %.3f to %.3f ns" {*}[slack_range [stage_slacks]]]
 }
+
+# Sizing cannot drive a long wire from a gate that has no larger size, such
+# as the nand3_1 that took 0.56 ns into 44 fF on the normalization stage's
+# worst path. The repair's own buffering stopped with RSZ-0074 there, so the
+# slowest output on the worst path of each stage still below the floor gets
+# a buffer beside it, or is upsized if it is a buffer, as in the slew ECO.
+set rebuffer_slew 0.3                 ;# ns, least output slew worth a buffer
+set solver_index 0
+foreach round {1 2} {
+  dict for {key entry} [stage_slacks] {
+    lassign $entry slack endpoint
+    if {$slack >= $floor} continue
+    set path_end [lindex [find_timing_paths -to $endpoint -path_delay max -group_path_count 1] 0]
+    set slowest ""
+    set slowest_slew $rebuffer_slew
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[regexp {^(sg13g2_(sdf|df|dl|slgcp|lgcp)|RM_)} $master]} break
+      set slew [get_property $pin slew_max]
+      if {$slew > $slowest_slew} {
+        set slowest $pin
+        set slowest_slew $slew
+      }
+    }
+    if {$slowest eq ""} continue
+    set inst [[sta::sta_to_db_pin $slowest] getInst]
+    set master [[$inst getMaster] getName]
+    set net_name [get_full_name [get_nets -of_objects $slowest]]
+    if {[string match sg13g2_buf_* $master] && $master ne $eco_buffer} {
+      replace_cell [get_cells [$inst getName]] $eco_buffer
+      lappend balance_lines "$net_name: $master [$inst getName] upsized to $eco_buffer"
+    } else {
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $eco_buffer -net [get_nets $net_name] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_solver_$solver_index -net_name eco_solver_net_$solver_index
+      incr solver_index
+      lappend balance_lines "$net_name: $eco_buffer added after $master [$inst getName]"
+    }
+  }
+}
+lappend balance_lines [format "solver stages now %.3f to %.3f ns" {*}[slack_range [stage_slacks]]]
 
 # SETUP AND HOLD
 repair_timing -setup -setup_margin $eco_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
@@ -200,4 +241,4 @@ write_stage_report 12_eco "extracted, nominal rules scaled to the sign-off's max
   "slew ECO on [llength $slew_lines] nets" {*}$slew_lines \
   "$rerouted nets routed again" "router markers $markers" "antenna nets $antenna_nets" \
   "SRAM routing obstructions $obstructions while routing, $obstructions_removed removed after it" \
-  $balance_line]
+  {*}$balance_lines]
