@@ -174,9 +174,11 @@ if {[llength $low_clocks]} {
 # worst path. The repair's own buffering stopped with RSZ-0074 there, so the
 # slowest output on the worst path of each stage still below the floor gets
 # a buffer beside it, or is upsized if it is a buffer, as in the slew ECO.
+# Each round takes the stage's new worst path.
 set rebuffer_slew 0.3                 ;# ns, least output slew worth a buffer
+set rebuffer_rounds 6
 set solver_index 0
-foreach round {1 2} {
+for {set round 0} {$round < $rebuffer_rounds} {incr round} {
   dict for {key entry} [stage_slacks] {
     lassign $entry slack endpoint
     if {$slack >= $floor} continue
@@ -210,7 +212,15 @@ foreach round {1 2} {
     }
   }
 }
-lappend balance_lines [format "solver stages now %.3f to %.3f ns" {*}[slack_range [stage_slacks]]]
+lappend balance_lines [format "after buffering %.3f to %.3f ns" {*}[slack_range [stage_slacks]]]
+
+# The buffers change the loads, so the sizing round runs once more
+if {[llength $low_clocks]} {
+  set_clock_uncertainty -setup [expr {$core_setup_uncertainty + $floor - $eco_margin}] $low_clocks
+  repair_timing -setup -setup_margin $eco_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  unset_clock_uncertainty -setup $low_clocks
+  lappend balance_lines [format "after sizing again %.3f to %.3f ns" {*}[slack_range [stage_slacks]]]
+}
 
 # SETUP AND HOLD
 repair_timing -setup -setup_margin $eco_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
