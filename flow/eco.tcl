@@ -175,7 +175,7 @@ if {[llength $low_clocks]} {
 # slowest output on the worst path of each stage still below the floor gets
 # a buffer beside it, or is upsized if it is a buffer, as in the slew ECO.
 # Each round takes the stage's new worst path.
-set rebuffer_slew 0.3                 ;# ns, least output slew worth a buffer
+set rebuffer_slew 0.25                ;# ns, least output slew worth a buffer
 set rebuffer_rounds 6
 set solver_index 0
 for {set round 0} {$round < $rebuffer_rounds} {incr round} {
