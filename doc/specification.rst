@@ -392,6 +392,13 @@ Stage slack
   maximum-RC extraction with 5 % OCV, from run P11 (``make solver-slack`` on
   the final layout). Every stage lies within 1.5 ns of the worst one.
 
+  Placement and routing alone do not hold that line: the two-lane layout of
+  run P21 came out of route repair with butterfly 1's twiddle product at
+  2.155 ns and the squares at 0.385 ns. So the ECO stage raises the setup
+  uncertainty of every stage register that lies more than 1.3 ns below the
+  best stage by the shortfall, resizes under it, and buffers the slowest
+  output on each such stage's worst path, before it repairs the whole block.
+
   ============ ===== ===================================== ==========
   unit         stage worst endpoint                        slack (ns)
   ============ ===== ===================================== ==========

@@ -26,6 +26,10 @@ P18  ac1e47e, flow 29bcfcc     4  sign-off, clean   +0.316    0.00   +0.036    0
 P19  ac1e47e, flow bc72301     2  sign-off          +0.154    0.00   +0.101    0         0    68,238 cells, 61.9 %
 P20  ac1e47e, flow 7464198     2  sign-off, clean   +0.236    0.00   +0.106    0         0    69,240 cells, 62.4 %
 P20  ac1e47e, flow 2075ed5     4  sign-off          +0.147    0.00   +0.079    0         0    80,927 cells, 62.0 % of 2212 x 1580
+P21  ec739da, flow ec739da     4  global route      n/a       n/a    n/a       91        n/a  see record
+P21  ec739da, flow fcc1d31     2  sign-off          +0.137    0.00   +0.099    0         0    69,433 cells, 62.5 %
+P21  ec739da, flow 3d963af     2  sign-off          +0.137    0.00   +0.099    0         0    69,439 cells, 62.5 %
+P21  ec739da, flow baefd7c     4  sign-off          +0.422    0.00   +0.081    0         0    80,963 cells, 62.0 % of 2212 x 1580
 ===  ========================  =  ================  ========  =====  ========  ========  ===  ===================================
 
 WNS and hold are the flow's extracted figures (nominal RC) up to P6 and the
@@ -60,6 +64,13 @@ sign-off at 7464198 failed only the record. The four-lane build was
 continued from the ECO stage at 2075ed5 after its first sign-off failed the
 record and two SRAM input slews.
 
+P21 rebuilt both levels for the register port fix (RTL ec739da). The first
+four-lane build overflowed global routing; detailed placement onward was
+rebuilt at 31058cf with soft hold strips. The two-lane layout signed off at
+fcc1d31 failed the solver stage spread (1.770 ns), and its ECO stage was
+run again at 3d963af with the solver stage balance. The four-lane ECO run
+again at f1920ac and 3d963af gave the same database.
+
 P13 is the four-lane level's floorplan comparison: the first line holds the
 lanes in a block in front of the tap store, the second leaves them to the
 placer, which was kept. Its WNS and TNS are the flow's global-route figures
@@ -67,7 +78,7 @@ placer, which was kept. Its WNS and TNS are the flow's global-route figures
 
 Records, one for each run or group of runs, under the titles that the run
 numbers above name, and the record of the project's own checks. Pictures:
-`p3_placement.png` (placed), `layout_small.png` (routed, run P20),
-`layout_l4_small.png` (routed, four lanes, run P20),
+`p3_placement.png` (placed), `layout_small.png` (routed, run P21),
+`layout_l4_small.png` (routed, four lanes, run P21),
 `p13_placement.png` and `p13_global_route.png` (four lanes, both
 arrangements).

@@ -10,130 +10,126 @@ one 256x48 for the taps) and a 50 MHz register port. Two macros are built
 from the same RTL: `tamarack_eq` with two lanes (release 1.0) and
 `tamarack_eq_l4` with four lanes (release 1.1).
 
-![routed layout of tamarack_eq, run P20](runs/layout_small.png)
+![routed layout of tamarack_eq, run P21](runs/layout_small.png)
 
-![routed layout of tamarack_eq_l4, run P20](runs/layout_l4_small.png)
+![routed layout of tamarack_eq_l4, run P21](runs/layout_l4_small.png)
 
-Both levels are **signed off** at commit 2075ed5 with the release bars
-(`signoff run --release`, run P20), and every own script passed. Each was
-built by `make signoff SIGNOFF_FLAGS=--release` in its own fresh clone of
-7464198, beside the lock, with an empty build folder. The first sign-off
-of each level failed the record check on figures that the release 1.2
-changes moved, and the four-lane one also failed two SRAM input slews. The
-ECO stage now repairs slew at the sign-off corners (34dcd42) and the moved
-figures are recorded (2075ed5). The four-lane build was continued from the
-ECO stage at 2075ed5. The two-lane ECO at 2075ed5 gave the same database
-file as before, so its layout stands. Release 1.2 is therefore not made
-yet: it needs both levels built from a clean clone of one commit, which the
-next run does. Release 1.1 (commit 29bcfcc, run P18) remains the last
-release made that way.
+Both levels are **signed off** with the release bars (`signoff run
+--release`, run P21) after the register port fix, and every own script
+passed. `tamarack_eq` was signed off at 3d963af and `tamarack_eq_l4` at
+baefd7c, each by `make signoff SIGNOFF_FLAGS=--release` beside the lock,
+with an empty HOME. Both builds started in fresh clones at ec739da and were
+continued there from detailed placement at 31058cf (soft hold strips). The
+two-lane ECO stage was then run again at 3d963af (solver stage balance), in
+a second clone on a copy of that build folder. The four-lane ECO stage,
+run again at f1920ac, wrote a byte-identical database, and the balance step
+leaves the four-lane layout alone, so its signed-off layout stands at
+3d963af. Release 1.2 has not been made: neither level was built in one
+pass from a clean clone of one commit. Release 1.1 (commit 29bcfcc, run
+P18) remains the last release made that way.
 
 ## Targets and results
 
-Figures come from run P20: for `tamarack_eq` its build from a fresh clone
-of 7464198, whose layout the ECO at 2075ed5 left unchanged, and for
-`tamarack_eq_l4` the same kind of build continued from the ECO stage at
-2075ed5. The run record gives release 1.1's figures beside them. Setup is
-read at maximum RC and hold at minimum RC, with 5 % OCV.
+Figures come from run P21's sign-off of each level. Setup is read at
+maximum RC and hold at minimum RC, with 5 % OCV. Run record P20 gives the
+previous layouts' figures.
 
-| target | required | tamarack_eq (P20) | tamarack_eq_l4 (P20) | source |
+| target | required | tamarack_eq (P21) | tamarack_eq_l4 (P21) | source |
 |---|---|---|---|---|
-| clk_core setup, slow, max RC, 5 % OCV, 250 ps uncertainty | slack >= 0 | +0.236 ns (func), +2.784 ns (shift) | +0.147 ns (func), +2.813 ns (shift) | sign-off |
-| hold at slow and fast, 50 ps uncertainty | slack >= 0 | +0.332 ns slow, +0.106 ns fast | +0.344 ns slow, +0.079 ns fast | sign-off |
+| clk_core setup, slow, max RC, 5 % OCV, 250 ps uncertainty | slack >= 0 | +0.137 ns (func), +2.903 ns (shift) | +0.422 ns (func), +2.264 ns (shift) | sign-off |
+| hold at slow and fast, 50 ps uncertainty | slack >= 0 | +0.280 ns slow, +0.099 ns fast | +0.307 ns slow, +0.081 ns fast | sign-off |
 | clk_cfg 50 MHz, scan shift 25 MHz | slack >= 0 | met in both modes | met in both modes | sign-off |
-| port budgets: chips 3.7 ns in, results 3.3 ns out, register port 10 ns | as specified | SDC check passes; port registers within 0.055 ns of the mean clock arrival at slow | SDC check passes; within 0.174 ns | sign-off |
-| slew, capacitance, fanout 8 | Liberty limits | no violation | no violation (after the ECO's slew step) | sign-off |
-| register clock-pin slew at typical | <= 150 ps | 49.4 ps | 60.1 ps | sign-off |
+| port budgets: chips 3.7 ns in, results 3.3 ns out, register port 10 ns | as specified | SDC check passes; port registers within 0.103 ns of the mean clock arrival at slow | SDC check passes; within 0.118 ns | sign-off |
+| slew, capacitance, fanout 8 | Liberty limits | no violation | no violation | sign-off |
+| register clock-pin slew at typical | <= 150 ps | 56.4 ps | 71.8 ps | sign-off |
 | outline | 1.4:1, fixed | 2,079.84 x 1,485.54 um | 2,211.84 x 1,580.04 um (1.3999), die-area goal of the lock met | goals |
-| starting utilization | 56 % | 56.65 % | 55.88 % | floorplan check |
+| starting utilization | 56 % | 56.70 % | 55.94 % | floorplan check |
 | pin sides | chips west, results east, port, clocks, resets north | pass | pass | floorplan check |
 | layers | Metal1 to TopMetal1 | pass | pass | sign-off; floorplan check |
-| static IR drop, fed at the chip strap crossings | 3 % per rail | 0.134 % (1.60 mV) at 46.12 mW | 0.101 % (1.21 mV) at 62.88 mW | sign-off |
+| static IR drop, fed at the chip strap crossings | 3 % per rail | 0.126 % (1.51 mV) at 46.35 mW | 0.150 % (1.80 mV) at 62.85 mW | sign-off |
 | DRC, LVS, antennas, routing | clean | 0 DRC violations, LVS passes, 0 antenna violations, 0 router markers | the same | sign-off |
-| solver latency | fixed, <= 448 cycles | 234 cycles, every user and slot | 234 cycles, every user and slot | bench |
-| solver stage balance | every stage within 1.5 ns of the worst | spread 1.477 ns (0.311 to 1.787 ns), 15 of 15 stages | spread 1.330 ns (0.147 to 1.478 ns), 15 of 15 stages | `make solver-slack` |
-| throughput | 3.84 Mcps per lane | 7.68 Mcps over 2 lanes | 15.36 Mcps over 4 lanes, all four lanes delivering in 91.1 % of the workload | bench |
-| register cloning record | fanout and cone slack before and after | 43 registers, 62 clones (`runs/p20_clone_registers.txt`) | 43 registers, 100 clones (`runs/p20_l4_clone_registers.txt`) | cloning stage |
+| solver latency | fixed, <= 448 cycles | 234 cycles, read after every solve of every user and slot | the same | bench |
+| solver stage balance | every stage within 1.5 ns of the worst | spread 1.492 ns (0.664 to 2.156 ns), 15 of 15 stages | spread 0.951 ns (0.431 to 1.382 ns), 15 of 15 stages | `make solver-slack` |
+| throughput | 3.84 Mcps per lane | 7.68 Mcps over 2 lanes | 15.36 Mcps over 4 lanes | bench |
+| register cloning record | fanout and cone slack before and after | 43 registers, 69 clones (`runs/p21_clone_registers.txt`) | 43 registers, 108 clones (`runs/p21_l4_clone_registers.txt`) | cloning stage |
 | bench quality | coverage 90 %, mutants 26/30 and 14/20 | lines 99.3 %, branches 98.1 %; 27/30, 18/20 | lines 99.3 %, branches 98.5 %; 27/30, 19/20 | sign-off |
 | RTL equal to the final netlist | rtl check passes | passes, 7 of 7 | passes, 7 of 7 | sign-off |
-| timing models against sign-off port timing | within 2 % of the period | 0 of 439 arcs beyond, largest +0.093 ns slow, +0.039 ns fast | 0 of 439 arcs beyond, largest +0.085 ns slow, +0.036 ns fast | view check |
-| clock tree (own report) | figures only | clk_core 2.268 to 2.656 ns at slow, skew 0.388 ns, 1,778 buffers and 5 gates; 20.2 mW of 46.1 mW at typical | clk_core 2.589 to 3.012 ns at slow, skew 0.423 ns, 2,181 buffers and 7 gates; 26.0 mW of 62.9 mW at typical | `make clock-report` |
-| spare cells | figures only | 62 groups, 930 cells, 11,924 um2 (1.0 % of the cell area), every cell within 205 um of a group | 66 groups, 990 cells, 12,694 um2 (0.9 % of the cell area), every cell within 231 um of a group | floorplan check |
+| timing models against sign-off port timing | within 2 % of the period | 0 of 439 arcs beyond, largest +0.100 ns | 0 of 439 arcs beyond, largest +0.097 ns | view check |
+| clock tree (own report) | figures only | clk_core 2.225 to 2.730 ns at slow, skew 0.505 ns, 1,776 buffers and 5 gates; 20.4 mW of 46.3 mW at typical | clk_core 2.243 to 2.778 ns at slow, skew 0.534 ns, 2,231 buffers and 7 gates; 25.9 mW of 62.8 mW at typical | `make clock-report` |
+| spare cells | figures only | 59 groups, 885 cells, 11,347 um2 (0.96 % of the cell area), every cell within 206 um of a group | 64 groups, 960 cells, 12,309 um2 (0.87 % of the cell area), every cell within 213 um of a group | floorplan check |
 
 ## RTL freeze
 
 Release 1.0 froze the RTL at c1a0d00. Release 1.1 changed it once, at
 ac1e47e, for the release review's finding on the lane registers and for the
-four-lane top; the routed runs P13 to P20 use that RTL. A later change needs
-a reason from a report, a review or a failing test, named in its commit. The
-outlines are held by goals in `signoff/tamarack_eq.toml` and
+four-lane top. ec739da changed it for a failing test: `cfg_ack` is now the
+acknowledge flip-flop itself, so a core reset inside a clk_cfg cycle can no
+longer make the host and the register port disagree on whether an access
+was acknowledged, and `SOLVE_CYCLES` takes the cycle of each solve's twelfth
+tap write. Run P21 uses that RTL. A later change needs a reason from a
+report, a review or a failing test, named in its commit. The outlines are
+held by goals in `signoff/tamarack_eq.toml` and
 `signoff/tamarack_eq_l4.toml`.
 
 ## Closed and open
 
-Closed in this round (release 1.2 work, run record P20):
-- Every stage from the clock tree on loads its parasitics before it reads
-  the SDC, so the port budgets count from a register picked on the
-  latencies that the stage times (run record P19). `make eco-modes`, run by
-  `make signoff`, times the ECO's database per mode and corner and names
-  the port reference registers. The ECO's setup and hold agree with the
-  sign-off's within 1 ps in every mode and corner at four lanes, and at
-  two lanes but for 7 ps of slow hold, whose cause is under Open. The
-  four-lane fast hold, the thinnest margin of release 1.1 (+0.036 ns), is
-  +0.079 ns.
-- The four-lane workload takes all four users through a user frame end,
-  with all four lanes delivering in 91.1 % of the run, and the bench fails
-  the workload below 85 %. The level's power (62.88 mW) and IR drop come
-  from it. Coverage and mutant scores are those of release 1.1.
-- The clock tree's skew was traced to its causes. The flow's own trunk-net
-  step had put buffers before three of the five clock gates after the tree
-  builder balanced them, and had left near registers on trunk nets a stage
-  early. Both are fixed. The clk_core skew at slow fell from 0.585 to
-  0.388 ns at two lanes and from 0.526 to 0.423 ns at four, with fewer
-  hold delay cells at both.
-- Spare cells for metal-only changes: 62 groups at two lanes and 66 at
-  four, on a 240 um grid and a 150 um grid over the lanes, scheduler,
-  register port and output stage (specification, Spare cells; integration
-  notes, Metal-only changes). The floorplan check counts them, their mix,
-  ties, clock and spread, and every sign-off check passed with them in.
-- The ECO stage repairs slew at the sign-off corners as well as
-  capacitance, after two SRAM data inputs of the first four-lane sign-off
-  read 0.645 ns against 0.595 ns.
-- The lock's die-area goal for `tamarack_eq_l4` is in, and met.
-- CI with both levels passed in 993 s (`.ci/run` on a fresh clone of
-  f94ee1c with an empty HOME, the machine otherwise idle), and in 1,326 s on
-  a fresh clone of 7464198 while both release builds ran beside it.
+Closed in this round (run record P21):
+- A core reset just before the clk_cfg edge at which the host takes an
+  acknowledge no longer repeats the access. The bench has a host that
+  samples `cfg_ack` 8.7 ns before its edge with the reset 6.6 ns before that
+  edge; the old register port failed it (CONTROL read 0x3 after the reset).
+  The specification, the interface and the design review say that a core
+  reset clears `cfg_ack` at the next clk_cfg edge.
+- `SOLVE_CYCLES` measures: a solve ends at its twelfth tap write in
+  whichever cycle it falls, and the register takes that cycle. The bench
+  reads it after every solve of every user and slot, fails on a missing
+  reading or any difference, and its solver latency figures come from
+  those readings.
+- The ECO stage routes with the SRAM routing obstructions in place, as
+  global routing does, and removes them after it; the metal-only procedure
+  in the integration notes puts them back too.
+- The interface description states the timing of BUSY against the last
+  chip, chips after a core reset, chip spacing, CELL_SLOT reads and
+  rewrites, reset values, the payload lead, a bound on the access time,
+  result timing and the timing of the status and estimate registers, each
+  measured in a scratch simulation at L = 2, 4 and 5.
+- The hold strips in front of the SRAM pins are soft from detailed
+  placement on. The legalizer had emptied them in every earlier layout, so
+  capture registers did not sit at their pins, and at four lanes the first
+  P21 build's global routing overflowed around the tap store.
+- The ECO stage lifts any solver stage more than 1.3 ns below the best one.
+  Without it the two-lane stage spread was 1.770 ns.
+- CI passed in 1,278 s on a fresh clone of 3d963af with an empty HOME,
+  beside the two-lane sign-off and a four-lane ECO run.
 
-Release 1.1's closed items are in its run record (P18) and the earlier
-records.
+Release 1.1's and 1.2's closed items are in their run records (P18, P20)
+and the earlier records.
 
 Open:
-- Release 1.2 is not made. Both levels are signed off at 2075ed5 with the
-  release bars, but neither was built from a clean clone of 2075ed5: the
-  builds started at 7464198 and were continued after the ECO's slew step and
-  the new record. A clean-clone run of both levels at the final commit is
-  the next step. Builds at a fixed thread count give the same files, so it
-  should reproduce P20.
+- Release 1.2 is not made. Both levels are signed off with the release
+  bars, but from builds continued across commits, not from one clean clone
+  of one commit.
+- The two-lane solver stage spread of 1.492 ns is within 8 ps of the
+  1.5 ns limit. The ECO's estimate before routing was 0.13 ns better than
+  the routed result, and butterfly 1's twiddle product stage is 0.67 ns
+  faster than the same stage of butterfly 0.
+- The clk_core skew at slow rose from 0.388 to 0.505 ns at two lanes and
+  from 0.423 to 0.534 ns at four between runs P20 and P21, whose placement
+  differs mainly by the soft hold strips. Its cause has not been traced.
 - The flow's SPEF names each SRAM clock buffer and its output net alike
   (and the clk_cfg split buffer), so OpenSTA drops pins of those nets when
-  the flow reads its own SPEF (STA-1652). The flow then reads 7 ps more
-  slow hold at an SRAM input than sign-off at two lanes (run record P20).
-  Nets of their own names fix it, and change both layouts from the tree
-  on, so the fix goes with the next build of both levels.
-- The two-lane tree grew by 153 buffers (31 trunk-net buffers of the clock
-  fix, 19 leaf buffers that serve a spare flip-flop alone, the rest from
-  the builder's new clustering) and the clk_core network from 17.0 to
-  20.2 mW at typical, most of the block's rise from 42.6 to 46.1 mW. Spare
-  flip-flops with tied clocks would save their share, at the cost of a
-  clock connection in each change that uses one.
-- The two-lane solver stage spread is 1.477 ns against the limit of 1.5 ns
-  (1.132 ns in P19). The tap rounding stage has the least slack (+0.311 ns).
+  the flow reads its own SPEF (STA-1652). The two-lane ECO reads 2 to 3 ps
+  more hold than the sign-off.
+- In release 1.2's build the two-lane tree grew by 153 buffers (31
+  trunk-net buffers of the clock fix, 19 leaf buffers that serve a spare
+  flip-flop alone, the rest from the builder's new clustering) and the
+  clk_core network from 17.0 to 20.2 mW at typical. Spare flip-flops with
+  tied clocks would save their share, at the cost of a clock connection in
+  each change that uses one.
 - The clock tree builder's own balance of the gated branches is off by
-  0.1 to 0.2 ns, and leaves 200 to 490 um from their branch buffer across
-  a macro are the latest sinks. A balance by the timer was tried and left
-  out (run record P20).
+  0.1 to 0.2 ns, and leaves across a macro are the latest sinks.
 - With `--release` the command left out the kit's extra DRC rules. They were
-  last run on release 1.1's layouts (P14, P16), not on P20's.
+  last run on release 1.1's layouts (P14, P16).
 - The timing models carry one late clock-to-output table an arc. OpenSTA's
   model writer has no option for an early one, so the integration notes keep
   their statement on output hold.
@@ -144,6 +140,9 @@ Open:
   solver clock gate's test enable stuck at 0, and the core-ready
   synchronizer's first stage stuck at 1; at L = 2 also `sample_last` stuck
   at 1 (not drawn at L = 4). Reasons in the run record of the own checks.
+- `SOLVE_CYCLES` keeps its value between solves, so a reading after a later
+  solve shows that solve's latency only if it differs; the bench proves an
+  update for the first solve of each user after a reset.
 - `FLAGS.MISSED` is reached at neither level. From the RTL, a swap misses
   only when its tap set is not written D chips after its slot start, and
   the solver and the request queue finish far sooner at the specified chip
