@@ -150,8 +150,8 @@ release bars) and then replaced.
 
 At four lanes the stages read 0.427 to 1.382 ns, so the floor is 0.082 ns
 and the step changes nothing. The four-lane ECO stage was run again at
-f1920ac and wrote a ``12_eco.odb`` with the same MD5 as the signed-off one
-(7ae51dcc...).
+f1920ac and at 3d963af, and each time wrote a ``12_eco.odb`` with the same
+MD5 as the signed-off one (7ae51dcc...), so ``final.odb`` was not rebuilt.
 
 Sign-off
 --------
@@ -207,8 +207,5 @@ Not run or not checked
 
 - The kit's extra DRC rules, which ``--release`` leaves out.
 - A build of either level in one pass from a clean clone of one commit.
-- The four-lane ECO stage at 3d963af, whose only change from f1920ac is the
-  slew threshold of the balance step's buffering, which acts only on
-  stages below the floor.
 - CI passed on a fresh clone of 3d963af in 1,278 s, beside the two-lane
   sign-off and a four-lane ECO run.

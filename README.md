@@ -22,9 +22,8 @@ with an empty HOME. Both builds started in fresh clones at ec739da and were
 continued there from detailed placement at 31058cf (soft hold strips). The
 two-lane ECO stage was then run again at 3d963af (solver stage balance), in
 a second clone on a copy of that build folder. The four-lane ECO stage,
-run again at f1920ac, wrote a byte-identical database, and the balance step
-leaves the four-lane layout alone, so its signed-off layout stands at
-3d963af. Release 1.2 has not been made: neither level was built in one
+run again at f1920ac and at 3d963af, wrote a byte-identical database each
+time, so its signed-off layout stands at 3d963af. Release 1.2 has not been made: neither level was built in one
 pass from a clean clone of one commit. Release 1.1 (commit 29bcfcc, run
 P18) remains the last release made that way.
 
